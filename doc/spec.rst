@@ -1,0 +1,524 @@
+Specification
+=============
+
+Malekula-DCE is the dewarp context engine of a surround-view ISP. It turns the warp meshes of eight views (four cameras, two views each, 1280x720 at 30 frames per second) into source coordinates for the neighbouring resampler, ``LANES`` coordinates a cycle, and keeps the tags of the resampler's source cache. At every tile boundary it can change view. It then saves the outgoing view's cache tags and line-buffer pointer and restores those of the incoming view. The block is flat, in sky130_fd_sc_hd, and runs at 82.5 MHz in the ss, 1.60 V, 100 C corner with eight SRAM macros and about 35,000 standard cells.
+
+The behaviour at the ports and registers is fixed by the Interface. This document describes how the block is built to meet it.
+
+============================================ ==================================================
+Item                                         Name
+============================================ ==================================================
+Top module and sign-off level of revision A0 ``malekula_dce``
+Revision B0, the I/O ECO of the A0 database  ``malekula_dce_b0``
+Core clock and its reset                     ``clk`` (12.121 ns), ``rst_n``
+Register clock and its reset                 ``lite_clk`` (24.242 ns), ``lite_rst_n``
+Modes                                        ``func``, and ``shift`` (scan shift at 20 MHz)
+Sizing parameter                             ``LANES`` in ``dce_pkg``, 4 by default, 3 to 6
+Module prefix                                ``dce_``
+============================================ ==================================================
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Unit
+     - Modules
+     - Function
+   * - Stream ingress
+     - ``dce_ingress``
+     - Accepts tile descriptors, checks them, writes each with its check bits into its view's queue in the state memory, and keeps every view's head descriptor in registers.
+   * - EDF scheduler
+     - ``dce_scheduler``
+     - Picks the next tile among the eligible views by earliest deadline and keeps the tile clock.
+   * - Mesh interpolator
+     - ``dce_interp``, ``dce_interp_lane`` (``LANES`` copies), ``dce_mesh_fetch``
+     - Walks the tile, selects the four corner points of each lane's mesh cell and interpolates them to an s11.4 source coordinate. ``dce_mesh_fetch`` is the AXI4 read master that brings mesh rows into the mesh memories.
+   * - Tag unit
+     - ``dce_tags``, ``dce_miss_link``
+     - Holds the 128 tags in flip-flops, looks up every lane each cycle, raises the lockstep stall, allocates victims and sends misses on the credit link.
+   * - Context engine
+     - ``dce_context``, ``dce_secded_enc``, ``dce_secded_dec``
+     - Saves the outgoing view's tags and view state and restores the incoming view's, with the (64,57) code on every word.
+   * - Coordinate output
+     - ``dce_coord_out``
+     - Two-entry skid buffer whose head is the set of coordinate port registers, and the line-buffer pointer.
+   * - Registers
+     - ``dce_regs``
+     - AXI4-Lite slave, control and status registers, event counters and the interrupt.
+
+The kit cells are reached only through wrappers: ``dce_sram_512x32`` and ``dce_sram_256x32`` (port 0 writes, port 1 reads, read data registered beside the macro), ``dce_clock_gate`` (sky130_fd_sc_hd__sdlclkp with its test enable on ``scan_en``) and ``dce_reset_sync``. The top module instantiates the eight SRAM wrappers and connects the units.
+
+Pipeline
+--------
+
+A tile is 64x16 output pixels, so a frame of a view is 20x45 tiles. The mesh has one point every 16 pixels, 81x46 points a view. A tile spans four mesh cells across and one down, so it uses the ten points in columns 4 tx to 4 tx + 4 of rows ty and ty + 1. At four lanes a tile is 256 groups and takes 256 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - I1
+     - Tile walk. Pixel position of each lane, mesh cell and fractions.
+   * - I2
+     - Corner points of each lane's cell selected from the window registers.
+   * - I3, I4
+     - Bilinear sum of four products, rounding to s11.4 and clamping to the source frame, as the Interface defines under Coordinates. A 16x9 multiply with its add fits one stage.
+   * - L1
+     - Source block of each lane, registered one-hot bank and set selects, registered same-block flags for every pair of lanes.
+   * - L2
+     - Tag read by AND-OR on the one-hot selects, four-way compare, victim check, allocation and the lockstep stall.
+   * - O1
+     - Coordinate skid buffer of two entries, the first of which is the port register set.
+
+The interpolator takes a tile when ``pick_valid`` is high, the tile being issued has at most 16 groups left to issue (or none is being issued), and its next-tile slot is free. On the take the scheduler pops the view's head descriptor, the context engine prepares the restore if the view changes, and the interpolator reads the tile's ten mesh points into the window registers of the next-tile slot. ``preload_done`` marks the end of that read, after which the fetch unit may replace the rows. The first group of the next tile follows the last group of the current one with no bubble. The first group of a tile carries ``swap`` when its view differs from that of the tile taken before it, and on the first tile after reset. It carries ``frame_start`` when the tile is (0, 0).
+
+The L2 stall holds I1 to L2 in the cycle in which it is raised. It is raised while a group in L2 still has a lane without a line, while a first group waits for its swap, in the frame-start clear cycle, and while ``out_space`` is low with a group in L2. The stall is late in the cycle, so it drives only the enables of the clock gates of the stage registers (enable = ~stall) and reaches no other logic. With about 32 flip-flops behind each gate, its buffer tree ends at about 150 gate enables.
+
+``coord_ready`` drives the load enable of the port registers directly, with the second skid entry behind them, so a group is never repeated or dropped when ready stays high. ``out_space`` comes from a register. It is high when the skid buffer held at most one group at the end of the previous cycle, so a group pushed in this cycle always has room.
+
+The line-buffer pointer of the running view lives in ``dce_coord_out``. A group pushed with both ``first`` and ``frame_start`` set takes zero, any other group takes the pointer register, and the register becomes the group's value plus one. The context engine loads the register during a swap, when no group is pushed.
+
+Descriptor queues and scheduling
+--------------------------------
+
+A descriptor is taken into the ingress input register when ``desc_valid`` and ``desc_ready`` are both high. A descriptor with a reserved bit set or a tile outside the frame is discarded and counted as ``ev_desc_err``. One for a view whose ``VIEW_EN`` bit is clear is discarded and counted as ``ev_desc_drop``. Any other descriptor is encoded and written to row ``tail`` of its view's queue in the state memory, at address view x 32 + ``tail``. Each view's queue is a ring of rows 0 to 29 with its own head pointer and count in flip-flops. The head descriptor is held decoded in a register, loaded from the input register when the queue was empty and otherwise read from the state memory after each pop.
+
+``desc_ready`` is low while the input register holds a descriptor for an enabled view whose queue holds 30, while a save has the state memory's write port (two cycles at most), and while ``rst_n`` is in effect. When a ``VIEW_EN`` bit falls, ingress empties that view's queue in the next cycle. A tile of the view that has already been taken, including one waiting in the next-tile slot, completes. A head read whose word has a double error discards the descriptor and reads the next one.
+
+The tile clock is a 16-bit counter that advances once every 256 cycles of ``clk`` from the end of ``rst_n``. A view is eligible when its ``VIEW_EN`` bit is set, its head register holds a descriptor, and the fetch unit holds its mesh rows ``tile_y`` and ``tile_y`` + 1. The key of a view is the signed 16-bit value of ``deadline - tile_clock``, and the smallest key wins, so an overdue view goes first. Equal keys go to the lower view number. The eight keys are compared in a registered tree, and ``pick_valid`` falls in the cycle after a take until the pick has been recomputed with the new heads.
+
+Mesh fetch
+----------
+
+The fetch unit keeps three mesh rows of every view in the mesh memories, row r in slot r mod 3. For each view it records the row held in each slot. A view wants the rows from its head descriptor's ``tile_y`` to ``tile_y`` + 2, up to row 45. A wanted row that is not held is fetched once the row in its slot is not needed by a taken tile that is still waiting for ``preload_done``. Rows of one view are fetched in increasing order, and a head descriptor at tile (0, 0) starts a new frame, in which every row is fetched again. Views with a row to fetch are served in round-robin order after the view last served. No burst is started for a disabled view.
+
+One burst is outstanding at a time. The burst of row r of view v reads 41 beats from ``MESH_BASE[v]`` + 512 r. Beat k is written to address (v mod 4) x 123 + (r mod 3) x 41 + k of the view's mesh pair, with bits 31:0 to the even macro and bits 63:32 to the odd one. A response of SLVERR or DECERR raises ``ev_axi_err`` once for the burst, and the row is used as returned. ``axi_rready`` is high whenever ``rst_n`` is not in effect. The row being written is never a row being read, since a slot is refilled only after every tile that uses its old row has read it.
+
+Tag protocol
+------------
+
+The lookup rules, the outcomes where requests meet and the rules for a swap are those of the Interface, sections Source cache and Context swap. The resampler's ordering rule for refills is stated in the Integration notes. This section fixes what L1 and L2 do in each cycle to follow those rules.
+
+L1 forms bx = x[14:7] and by = y[14:7] of every lane, which are non-negative because the coordinates are clamped. It registers the one-hot bank and set selects, the 11-bit tag ``{by[7:2], bx[7:3]}`` and a same-block flag for every pair of lanes.
+
+L2 holds the tag array, the per-line ``busy`` and ``owner`` states, a three-bit pseudo-LRU tree for each of the 32 sets, and the credit count (0 to 8). In one cycle it does the following:
+
+1. Every lane reads the four ways of its set by AND-OR on its selects and hits on a way that is valid, whose tag matches and whose ``owner`` is the running view.
+2. The lowest-numbered lane without a hit allocates. Every lane whose same-block flag with that lane is set is served by the same allocation.
+3. The victim is a way of the allocating lane's set that is not busy, is not hit by any lane of the group and is not named in ``wait_mask``. The set's pseudo-LRU tree chooses among these. An allocation also needs a credit.
+4. An allocation writes the tag, sets ``valid`` and ``busy``, sets ``owner`` to the running view, points the tree away from the way, takes a credit and raises ``miss_req``.
+5. The group leaves when every lane in its mask has a line, counting the lanes served by this cycle's allocation, and ``out_space`` is high. Otherwise the stall holds it for a new lookup in the next cycle. Above four lanes, when the set has no victim left for a lane that misses, the lanes that have lines leave under ``coord_mask`` and the rest stay in L2 as a group of their own.
+
+Every state change is written at the end of the cycle and is seen by the lookup of the next cycle, with no bypass. A line allocated in one cycle is therefore a hit for the lanes that look it up again in the next. The victim check uses ``busy`` as it stood at the start of the cycle, so a line freed by a credit becomes a candidate one cycle later. A credit and an allocation in one cycle both take effect and leave the count unchanged. A credit for a line that is not busy is dropped and raises ``ev_link_err``. Credits are accepted in every cycle, including the cycles of a swap.
+
+``wait_mask`` names the lines of every valid lane of both skid entries, including the group on the port. Together with the resampler's ordering rule it ensures that no line is refilled while a coordinate that names it has still to be read.
+
+When L2 holds a first group with ``swap`` set, it looks nothing up and allocates nothing until ``swap_done``. It raises ``swap_req`` and shifts the tag array as a chain on ``chain_shift`` (slot k takes slot k + 1, slot 31 takes ``chain_in``, ``chain_out`` is slot 0). On ``swap_done`` it clears every valid bit whose line's ``owner`` is not the incoming view. When L2 then holds a first group with ``frame_start`` set, it spends one cycle clearing every valid bit before the lookup, so no block of the previous frame is reused. ``busy``, ``owner`` and the trees are never cleared except by ``rst_n``.
+
+Context swap
+------------
+
+A swap starts when the interpolator takes a tile whose view differs from the loaded one. The context engine then starts the restore reads of the incoming view's tag snapshot and view state and keeps them far enough ahead that the first shift does not wait for the memory. Nothing is read for a view whose ``saved`` bit is clear or whose tile starts a frame, and zeros are shifted in instead.
+
+When ``swap_req`` rises, the context engine shifts the tag array 32 times. Each shift writes the outgoing payload (row k of the snapshot, the four entries of lines 4k to 4k + 3) to the tag snapshot at view x 64 + k, and shifts in the decoded restore payload of the same row. Nothing is saved when no view is loaded. In parallel the outgoing view's line-buffer pointer is written to row 30 of its state block and the incoming view's row 30 is read and loaded with ``lbptr_load``. A view that is not restored from memory gets zero. The context engine then pulses ``swap_done`` and sets the outgoing view's ``saved`` bit. A refill in flight keeps its line busy across the swap, so the swap never waits for one.
+
+The budget below counts cycles from T, the cycle in which the last group of the outgoing tile is transferred with ``coord_ready`` high. The first group of the incoming tile is then already in L2.
+
+=================== ==========================================================================
+Cycle               Event
+=================== ==========================================================================
+T                   Last outgoing group transferred, ``swap_req`` raised
+T + 1 to T + 32     32 chain shifts, view state written and read
+T + 33              ``swap_done``, entries owned by other views made invalid
+T + 34              Frame-start clear, first tile of a frame only
+T + 35 to T + 38    Lookup of the first incoming group, one allocation a cycle for up to four blocks
+T + 39              First incoming group transferred
+=================== ==========================================================================
+
+The gap is at most 39 cycles at four lanes and 41 at six, against the 56 of the Interface. The margin of at least 15 cycles covers a slower restore path or extra register stages in the context engine. When refills are in flight, the first incoming group may also wait for a credit, which this budget does not cover.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 18 40
+
+   * - Instances
+     - Macro
+     - Pair
+     - Contents
+   * - ``u_mesh0``, ``u_mesh1``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - Mesh A
+     - Views 0 to 3, even columns in ``u_mesh0``, odd columns in ``u_mesh1``
+   * - ``u_mesh2``, ``u_mesh3``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - Mesh B
+     - Views 4 to 7, even columns in ``u_mesh2``, odd columns in ``u_mesh3``
+   * - ``u_tagsnap0``, ``u_tagsnap1``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - Tag snapshot
+     - Codeword bits 31:0 and 63:32 of the saved tag rows
+   * - ``u_state0``, ``u_state1``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - State
+     - Codeword bits 31:0 and 63:32 of the descriptor queues and view states
+
+Port 0 of every macro only writes and port 1 only reads. A save writes on port 0 while the restore reads on port 1, and the two never name the same view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Pair
+     - Address
+     - Use
+   * - Mesh
+     - (v mod 4) x 123 + (row mod 3) x 41 + column div 2
+     - 492 of 512 rows. A point of even column lies in the even macro, a point of odd column in the odd one.
+   * - Tag snapshot
+     - view x 64 + row
+     - Rows 0 to 31 of each view hold one payload each, rows 32 to 63 are unused.
+   * - State
+     - view x 32 + row
+     - Rows 0 to 29 are the descriptor queue, row 30 is the view state, row 31 is unused.
+
+The mesh macros hold raw points in the format of the Interface, section Mesh format. The two macros of the tag snapshot and state pairs share an address and hold the two halves of one 64-bit codeword of the Interface, section Error correction, with the payloads given there.
+
+A macro's read data leaves after the falling edge of its clock and is captured at the next rising edge by the wrapper's register, with no logic between. Decoding happens in the following cycle. Read data is thus valid in the wrapper's register two cycles after the cycle that presented the address. The SRAM models are typical only, so every timing figure that rests on them is an estimate.
+
+Error correction
+----------------
+
+``dce_secded_enc`` and ``dce_secded_dec`` implement the code of the Interface, section Error correction. The context engine encodes and decodes tag rows and view states, and ingress encodes and decodes descriptors. A corrected word raises ``ev_ecc_corr_q`` on a descriptor read and ``ev_ecc_corr_c`` on a restore read. An uncorrectable word raises ``ev_ecc_uncorr_q`` or ``ev_ecc_uncorr_c`` in the same way. The Interface gives what follows an uncorrectable word.
+
+An armed injection is applied as the XOR of ``inject_flip`` onto the next codeword written to its target, by ingress for the descriptor queue and by the context engine for the other two. The unit that applies it raises its ``inject_used`` level, which the register block answers by clearing ``ARMED``.
+
+Registers and events
+--------------------
+
+The registers, the AXI4-Lite slave and the interrupt status live in the ``lite_clk`` domain. The event counters live in the ``clk`` domain, are cleared by ``rst_n``, and are read across as synchronous paths. Each event pulse is stretched to two ``clk`` cycles before the ``lite_clk`` domain samples it. Since a ``lite_clk`` edge falls on every second ``clk`` edge, exactly one of them sees the pulse. An event that coincides with a write of one to its ``IRQ_STATUS`` bit leaves the bit set, so no event is lost. ``CORE_RESET`` reads one while ``rst_n`` is in effect, and the counters then read zero.
+
+Clocking
+--------
+
+``clk`` clocks the whole core and every SRAM. ``lite_clk`` is the top's divide-by-two of ``clk`` and enters on its own pin. It is declared as a generated clock of ``clk``, and the delay of the top's divider is modelled as source latency, within the window that the Integration notes give. Paths between the two domains are ordinary synchronous paths with no synchronizer and no timing exception, and each has at least one ``clk`` period. Every clock has a setup uncertainty of 0.36 ns and a hold uncertainty of 0.05 ns.
+
+================ ========= =========
+Clock            Period    Mode
+================ ========= =========
+``clk``          12.121 ns ``func``
+``lite_clk``     24.242 ns ``func``
+both clock pins  50 ns     ``shift``
+================ ========= =========
+
+Groups of registers that are enabled together (stage registers held by the stall, tag entries, window registers) are clocked through ``dce_clock_gate``, one gate for every 16 to 64 flip-flops. A gate in front of flip-flops whose reset must act while the enable is low has the reset ORed into its enable. The SRAM clock pins take ``clk`` ungated and must not arrive later than their capture registers, since the read has only half a cycle.
+
+Resets
+------
+
+Each reset enters through ``dce_reset_sync``, two flip-flops of its own domain without asynchronous clear. Assertion and release both take effect on a clock edge, two cycles after the pin changes. Every flip-flop of the block uses the synchronized reset of its domain as a synchronous reset, or has no reset where its value does not matter (stage data, window registers, SRAM capture registers). A flip-flop read by the other domain must not see a reset asserted between clock edges, because the crossing is timed as synchronous and has no synchronizer. Since every reset acts on a clock edge, the clocks must run while a reset is held. ``test_mode`` passes the reset pins around the synchronizers for scan.
+
+While a domain is in reset, no port of that domain accepts a transfer. The Interface, section Resets, lists the outputs that are held low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - State
+     - ``rst_n`` alone
+     - ``lite_rst_n`` alone
+   * - Descriptor queues and head registers
+     - Emptied
+     - Emptied in the next cycle, since every view is disabled
+   * - Tile clock, scheduler, interpolator, skid buffer
+     - Cleared
+     - Kept. The running tile completes and no tile is taken.
+   * - Mesh slots of every view
+     - Emptied
+     - Kept. A burst in flight completes and no new one starts.
+   * - Tags, ``busy``, ``owner``, pseudo-LRU trees
+     - Cleared
+     - Kept
+   * - Credits
+     - Eight
+     - Kept
+   * - ``saved`` bits, loaded view
+     - Cleared, no view loaded
+     - Kept
+   * - Event counters
+     - Cleared
+     - Kept
+   * - ``CTRL``, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``ECC_INJECT``, ``MESH_BASE``
+     - Kept, no status bit set
+     - Cleared
+   * - AXI4-Lite slave
+     - Accepts transfers
+     - Cleared, accepts nothing
+
+A ``rst_n`` of the block alone is safe only because the top resets the fetch unit's request queue and this master's interconnect port with it, as the Integration notes require.
+
+Test
+----
+
+The design has full scan with eight chains. Chain 7 holds the ``lite_clk`` domain and chains 0 to 6 hold the ``clk`` domain, balanced to within 5% of each other in length. No chain mixes the two domains. The chains are stitched in placement order, with heads and tails near the scan pins on the south edge. In ``shift`` both clock pins carry the 20 MHz shift clock in phase. Clock gates pass the clock while ``scan_en`` is high, ``test_mode`` gives the reset pins direct control, and ``scan_out`` is low while ``test_mode`` is low. The SRAM macros are not scanned, and their capture registers are.
+
+Floorplan
+---------
+
+The floorplan follows the data flow and is confirmed by the flow. Utilization is counted as the sign-off counts it, with standard cells, taps and macros over the core. The core is about 2,833 x 1,889 um (see Die size). The outline is recomputed from the scan netlist at RTL freeze and then fixed.
+
+The macros stand in three rows of pairs in the west, with channels of about 160 um between the rows. The members of a pair are 40 um apart, and one is mirrored so that the pins of their shared port face each other across the gap. A routing strip of 40 um with a placement blockage separates the west core edge from the pairs.
+
+============ ================= ================= ============ ============= ====================== =====================
+Row          x, um             y, um             Pair         Orientation   Read port faces        Write port faces
+============ ================= ================= ============ ============= ====================== =====================
+south        40 to 1,446       160 to 577        mesh A       R0 and MY     south-middle channel   south channel
+south        1,506 to 2,506    160 to 558        state        R0 and MY     east region            south channel
+middle       40 to 1,446       737 to 1,154      tag snapshot R0 and MY     middle-north channel   south-middle channel
+north        40 to 1,446       1,314 to 1,731    mesh B       MX and R180   middle-north channel   north channel
+============ ================= ================= ============ ============= ====================== =====================
+
+The region east of the middle and north rows, about 1,350 x 1,150 um, holds the lookup cluster (tag array and lanes). The context engine sits against the east end of the tag snapshot pair and the coordinate registers in the north-east corner, within about 400 um of both the A0 pins (upper east edge) and the B0 pins (eastern 800 um of the north edge). The AXI and descriptor pins are on the west edge by the channels, ``miss_*`` at mid-east, and the register interface, clocks and test pins on the south edge. Each SRAM's capture register is placed within about 120 um of its ``dout`` pins, because ``dout`` may drive only 27.6 fF.
+
+Power grid
+----------
+
+Signals use met1 to met4 only. Met5 carries only the top's grid, whose straps are pushed down into the block and are the block's supply pins. They land by via4 on the met4 rings of the SRAMs, which cannot be reached on any lower layer, and on the block's met4 straps, which feed the met1 rails. The pitch of the met5 straps follows the top's grid and is set by the flow. Static drop below met5 is held to 2% on each rail, with every SRAM counted with 5 mW on top of its Liberty power.
+
+Revision B0
+-----------
+
+In B0 the top moves the resampler. The coordinate bus moves to the north edge at 6.67 ns and the AXI input budget tightens to 6.67 ns. A script on the routed A0 database moves the pins, buffers and resizes the affected nets, and routes them incrementally. The RTL does not change. Clock buffers, clock gates, clock nets and every flip-flop keep their cells and places, the clock arrival at every flip-flop stays within 10 ps of A0 at both corners, and at most 3% of instances are added, resized or moved. The B0 database is proved equivalent to the frozen RTL. Both revisions are delivered.
+
+Sizes and budgets
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+Eight views of 1280 x 720 at 30 frames per second are 221.2 M coordinates a second. At 82.5 MHz that is 2.681 a cycle, and the goal is set at 2.682 to round up. A frame of a view is 900 tiles, so the block runs 216,000 tiles a second and has 381.9 cycles for each.
+
+At four lanes a tile takes 256 cycles, and with a swap at every tile boundary 256 + 56 = 312. That leaves 69.9 cycles a tile for allocations. A warp at unit scale brings 16 new blocks a tile. Even if each of their allocations cost a cycle, that is 16 of the 69.9.
+
+At three lanes a tile is 342 groups, or 398 cycles with a swap. Eight views would need 86.0 M cycles a second against 82.5, so at three lanes the product carries six views.
+
+L2 cycle
+~~~~~~~~
+
+The L2 path starts at the L1 and tag flip-flops and ends at the enables of the stage clock gates.
+
+=========================================================== ==========
+Item                                                        ns
+=========================================================== ==========
+Clock period                                                12.121
+Setup uncertainty                                           -0.36
+Clock to output of a scan flip-flop                         -0.81
+Enable setup of sky130_fd_sc_hd__sdlclkp                    -0.43
+Early clock of the gate against its flip-flops              -0.6
+5% OCV                                                      -0.5
+Available                                                   about 9.4
+AND-OR tag read                                             1.0
+Four-way compare                                            1.5
+Victim check and stall OR                                   1.0
+Stall buffer tree                                           2.0
+Left for wire and select fanout                             about 3.9
+=========================================================== ==========
+
+SRAM read
+~~~~~~~~~
+
+Read data leaves a macro after the falling edge and must reach its capture register by the next rising edge. Half the period is 6.06 ns. The access time is 0.58 ns, the typical model's 0.529 ns at its largest load with the 10% derate that the constraints give the SRAMs. Less that and 0.36 ns of uncertainty, about 5.1 ns is left for the wire to the capture register and its setup. This figure is an estimate, because it rests on a typical-only model.
+
+``coord_ready`` in B0 has 12.121 - 6.67 - 0.36 = 5.09 ns inside the block to load the port registers, for a fanout of about 180.
+
+Die size
+~~~~~~~~
+
+The six 512x32 macros are 683.1 x 416.54 um each and the two 256x32 macros 479.78 x 397.5 um each, 2.089 mm2 in all. Taking about 0.48 mm2 for the 35,000 standard cells, a core at 48% utilization is (2.089 + 0.48) / 0.48 = 5.35 mm2. As a 3:2 rectangle that is about 2,833 x 1,889 um. Every further 0.1 mm2 of standard cells adds 0.21 mm2 of core.
+
+Pins
+~~~~
+
+The signal pin count is 380 + 40 ``LANES``, which is 540 at four lanes. The supply pins are the met5 straps and are not counted.
+
+=================================== ============================ ======== ======== ========
+Group                               Pins                         A0 edge  B0 edge  Count
+=================================== ============================ ======== ======== ========
+Tile descriptors                    ``desc_*``                   west     west     66
+AXI4 read master                    ``axi_*``                    west     west     131
+Coordinate bus                      ``coord_*``, 19 + 40 LANES   east     north    179
+Miss credit link                    ``miss_*``                   east     east     35
+AXI4-Lite slave and interrupt       ``lite_*``                   south    south    107
+Clocks, resets and test             clocks, resets, test pins    south    south    22
+=================================== ============================ ======== ======== ========
+
+In B0 the 179 pins of the coordinate bus share the eastern 800 um of the north edge, a pitch of about 4.5 um.
+
+Throughput measurement
+~~~~~~~~~~~~~~~~~~~~~~
+
+The workload run of the testbench holds ``coord_ready`` high and models the fetch unit with a refill latency of 50 cycles from ``miss_valid`` to ``miss_credit``. Its eight views are all enabled and use a warp at unit scale, in which every mesh point holds its own output position. Descriptors are fed so that the view changes at every tile boundary. It prints three figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 52 16
+
+   * - Figure
+     - Definition
+     - Limit
+   * - ``coords_per_cycle``
+     - Lowest, over tiles that raised no miss, of the tile's coordinates over the cycles from its first to its last coordinate transfer, both counted
+     - at least 4.0
+   * - ``swap_cycles``
+     - Largest, over view changes with no refill of the outgoing view in flight, of the cycles from the outgoing view's last coordinate transfer to the incoming view's first
+     - at most 56
+   * - ``workload_coords_per_cycle``
+     - All coordinates of the run over the cycles from its first coordinate transfer to its last
+     - at least 2.682
+
+The same run gives the switching activity for the power analysis.
+
+Size
+----
+
+To be entered: the cell count of each unit after trial synthesis, and the ``LANES`` setting chosen from it.
+
+Protocol model
+--------------
+
+To be entered: the results of the protocol models.
+
+Reference model
+---------------
+
+To be entered: the reference model and how the testbench uses it.
+
+Limitations
+-----------
+
+The mesh memories hold raw points with no check bits, because a 64-bit AXI beat fills a mesh address and coding one point an address would need 972 rows a pair against 512. A soft error in a mesh word corrupts the tiles that use it until its row is fetched again in the next frame of the view.
+
+Requirements trace
+------------------
+
+Each item of the requirements is covered in a section of this document and checked by a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - Item
+     - Requirement
+     - Covered in
+     - Checked by
+   * - Function
+     - Five units, eight views, one resampler
+     - Units, Pipeline
+     - bench run test=workload, test=registers
+   * - Function
+     - Descriptor link and queues
+     - Descriptor queues and scheduling
+     - bench run test=queue, test=errors
+   * - Function
+     - Earliest-deadline-first at each tile boundary
+     - Descriptor queues and scheduling
+     - bench run test=workload, directed case with an overdue view
+   * - Function
+     - Bilinear mesh interpolation
+     - Pipeline, Reference model
+     - bench run test=workload, test=frame
+   * - Function
+     - Tag array, lookup by every lane, misses on the credit link
+     - Tag protocol
+     - Protocol model, bench run test=skid_victim, test=set_conflict
+   * - Function
+     - Save and restore with the (64,57) code
+     - Context swap, Error correction
+     - bench run test=first_swap, test=ecc
+   * - Function
+     - AXI4 read master and AXI4-Lite registers
+     - Mesh fetch, Registers and events
+     - bench run test=ready_random, test=errors, test=registers
+   * - Memories
+     - Eight macros, save and restore on separate ports
+     - Memories, Context swap
+     - bench run test=first_swap, gate simulation from random memory contents
+   * - Memories
+     - No code on the mesh pairs
+     - Limitations
+     - None beyond bench run test=ecc on the coded pairs
+   * - Throughput
+     - Four coordinates a cycle
+     - Throughput, Throughput measurement
+     - bench run test=workload, ``coords_per_cycle``
+   * - Throughput
+     - Swap within 56 cycles
+     - Context swap
+     - bench run test=workload, ``swap_cycles``
+   * - Throughput
+     - Eight views at 2.682 a cycle
+     - Throughput, Throughput measurement
+     - bench run test=workload, ``workload_coords_per_cycle``
+   * - Throughput
+     - Refill in flight never reused
+     - Tag protocol
+     - Protocol model, bench run test=skid_victim
+   * - Throughput
+     - Three to six lanes
+     - Tag protocol, Size
+     - Protocol model at three lanes, bench run test=set_conflict
+   * - Clocks and modes
+     - 82.5 MHz, synchronous ``lite_clk``
+     - Clocking
+     - Sign-off timing in ``func`` at every corner, sign-off crossing check
+   * - Clocks and modes
+     - Scan shift at 20 MHz, full scan, clock gating
+     - Test, Clocking
+     - Sign-off timing in ``shift``, scan shift simulation of every chain
+   * - Resets
+     - Each domain's reset alone, in mid-traffic
+     - Resets
+     - bench run test=core_reset, test=lite_reset, four-state reset simulation
+   * - Targets
+     - Port budgets, edges, drivers and loads
+     - Floorplan, Pins, Integration notes
+     - Sign-off port budgets and timing, floorplan check in CI
+   * - Targets
+     - 3:2 outline at 48%
+     - Floorplan, Die size
+     - Floorplan check in CI, sign-off placement
+   * - Targets
+     - Met1 to met4, met5 for the top's grid
+     - Power grid
+     - Sign-off routing and grid checks
+   * - Targets
+     - 2% static drop a rail, 5 mW an SRAM
+     - Power grid
+     - Sign-off IR drop on the routed A0 and B0
+   * - Known risks
+     - One-cycle lookup and lockstep stall
+     - Pipeline, L2 cycle
+     - Placed timing report of the L2 path at ss
+   * - Known risks
+     - Coordinate bus on one edge, congestion in the channels
+     - Floorplan, Pins
+     - Placement run with congestion map and global-route overflow
+   * - Known risks
+     - Half-cycle SRAM read on a typical model
+     - Memories, SRAM read
+     - Sign-off timing, marked as estimate
+   * - ECO
+     - Coordinate bus north, two budgets tightened, RTL unchanged
+     - Revision B0
+     - Sign-off of ``malekula_dce_b0`` at its own targets, equivalence to the frozen RTL
+   * - Frozen for the ECO
+     - Clock tree, flip-flops, 3% of instances
+     - Revision B0
+     - Sign-off frozen check, clock arrival within 10 ps, ECO instance count
