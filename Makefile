@@ -1,0 +1,39 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+CONFIG := signoff/malekula_dce.toml
+THREADS ?= 8
+
+.PHONY: all test ci ci-deps bench function model signoff clean
+
+all: place
+
+include flow/flow.mk
+
+# sources and bench
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+
+# protocol models, outside CI
+model:
+	bash models/run.sh
+
+# continuous integration
+ci-deps:
+	bash scripts/install_deps.sh
+
+test: ci
+
+ci: function ci-place
+	signoff run $(CONFIG) --early build/flow/place/malekula_dce.odb --out build/signoff/early
+	$(MAKE) check-floorplan
+
+# whole sign-off, outside CI
+signoff:
+	signoff run $(CONFIG) -j $(THREADS)
+
+clean:
+	rm -rf build/*
