@@ -19,7 +19,8 @@ function:
 
 # protocol models, outside CI
 model:
-	bash models/run.sh
+	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
+	sh models/run.sh
 
 # continuous integration
 ci-deps:

@@ -116,7 +116,7 @@ Bits    Field        Meaning
 63:30   reserved     Must be zero
 ======= ============ ===============================================================
 
-A descriptor with a reserved bit set, ``tile_x`` above 19 or ``tile_y`` above 44 is accepted and discarded, and counts in ``DESC_ERR_COUNT``. A descriptor for a view whose ``VIEW_EN`` bit is clear is accepted and discarded, and counts in ``DESC_DROP_COUNT``. Any other descriptor is written to its view's queue, which holds 30. ``desc_ready`` is low while the queue of the view of the descriptor in the input register is full and the view is enabled, for at most two cycles while a save writes the state memory, and while the ``clk`` domain is in reset. A full queue of one enabled view therefore holds back descriptors of every view behind it, and the source must not send a view more descriptors than its queue holds.
+A descriptor with a reserved bit set, ``tile_x`` above 19 or ``tile_y`` above 44 is accepted and discarded, and counts in ``DESC_ERR_COUNT``. A descriptor for a view whose ``VIEW_EN`` bit is clear is accepted and discarded, and counts in ``DESC_DROP_COUNT``. Any other descriptor is written to its view's queue, which holds 30. Ahead of the queues is an input buffer of three descriptors, written in order of arrival. A descriptor waits at the head of the buffer while its view is enabled and its queue is full, and for at most two cycles while a save writes the state memory. ``desc_ready`` is low while the buffer holds three descriptors and while the ``clk`` domain is in reset. With no tile taken, 33 descriptors of one enabled view are therefore accepted, and a full queue of one enabled view holds back descriptors of every view behind it. The source must not send a view more descriptors than its queue holds.
 
 Descriptors of one view must come in raster order within a frame. The tile (0, 0) starts a frame of its view.
 
