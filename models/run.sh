@@ -2,7 +2,7 @@
 # run from the repository root; every bad variant must fail
 set -u
 
-out=build/model
+out=${MODEL_OUT:-build/model}
 threads=${MODEL_THREADS:-4}
 mkdir -p "$out"
 failed=0

@@ -2,7 +2,9 @@
 --
 -- One firing of a "clock" rule is one cycle of clk. The stages are L2 and the
 -- two-entry coordinate skid buffer (E0 is the port register, E1 the skid
--- register). L1 only delays the interpolator's group by one cycle under the
+-- register). A lookup that finds a lane without a line registers an
+-- allocation request, which is made in the next cycle, and the lanes it
+-- serves take their line in that cycle. L1 only delays the interpolator's group by one cycle under the
 -- same stall as L2, so the model loads L2 straight from the interpolator.
 -- coord_ready, the context engine's swap_done, the resampler and the fetch
 -- unit are the environment. The cache lines are the ways of one set, so a
@@ -84,6 +86,15 @@ type
     fill: fill_t;
   end;
 
+  -- allocation request registered by the lookup
+  alloc_t: record
+    block: block_t;
+    takers: lane_mask_t;
+    hit: array [way_t] of boolean;
+    full: boolean;
+    served: lane_mask_t;
+  end;
+
 var
   -- interpolator output
   gen_started: boolean;
@@ -96,6 +107,8 @@ var
   l2_valid: boolean;
   l2: group_t;
   stall_q: boolean;
+  req_valid: boolean;
+  req: alloc_t;
 
   -- tag unit
   tags: array [way_t] of entry_t;
@@ -165,49 +178,44 @@ begin
   return n;
 end;
 
-function candidate(g: group_t; w: way_t): boolean;
+-- victims of the registered request: the group's hits are those of the
+-- lookup that made it
+function candidate(w: way_t): boolean;
 begin
-  return !busy[w] & !way_hit_by_group(g, w) & !(SKID_EXCLUSION & named_by_skid(w));
+  return !busy[w] & !req.hit[w] & !(SKID_EXCLUSION & named_by_skid(w));
 end;
 
-function any_candidate(g: group_t): boolean;
+function allocating(): boolean;
 begin
-  return exists w: way_t do candidate(g, w) end;
+  return req_valid & credits > 0 & exists w: way_t do candidate(w) end;
 end;
 
-function choose_victim(g: group_t): way_t;
+function choose_victim(): way_t;
 begin
-  if candidate(g, plru) then return plru; end;
+  if candidate(plru) then return plru; end;
   for w: way_t do
-    if candidate(g, w) then return w; end;
+    if candidate(w) then return w; end;
   end;
   error "no victim";
   return 0;
 end;
 
--- lowest lane without a hit, LANES when every lane hits
-function alloc_lane(g: group_t): watch_t;
+-- a lane that neither hits nor takes this cycle's allocation
+function needs_line(l: lane_t; alloc: boolean): boolean;
 begin
-  for l: lane_t do
-    if g.mask[l] & !lane_hits(g, l) then return l; end;
-  end;
-  return LANES;
+  return l2.mask[l] & !lane_hits(l2, l) & !(alloc & req.takers[l]);
 end;
 
 -- stall from the registers alone; the environment's rules change none of its
 -- inputs, so stall_q keeps a copy for the guards of the interpolator rules
 function l2_stall(): boolean;
-var a: watch_t;
+var alloc: boolean;
 begin
   if !l2_valid then return false; end;
   if l2.swap | l2.frame_start then return true; end;
   if e1_valid then return true; end;
-  a := alloc_lane(l2);
-  if a = LANES then return false; end;
-  if credits = 0 | !any_candidate(l2) then return true; end;
-  return exists l: lane_t do
-    l2.mask[l] & !lane_hits(l2, l) & l2.block[l] != l2.block[a]
-  end;
+  alloc := allocating();
+  return exists l: lane_t do needs_line(l, alloc) end;
 end;
 
 procedure clear_valid();
@@ -267,7 +275,8 @@ procedure clock(ready: boolean; swap_done: boolean);
 var
   stall: boolean;
   has: lane_mask_t;
-  served: lane_mask_t;
+  need: lane_mask_t;
+  leaving: lane_mask_t;
   a: watch_t;
   victim: way_t;
   allocate: boolean;
@@ -276,6 +285,8 @@ var
   push: out_group_t;
   line: way_t;
   credit_return: boolean;
+  next_valid: boolean;
+  next_req: alloc_t;
 begin
   assert stall_q = l2_stall() "stale copy of the stall";
 
@@ -292,12 +303,16 @@ begin
     end;
   end;
 
-  -- L2: swap, frame-start clear, or lookup and allocation
+  -- L2: swap, frame-start clear, or lookup with the allocation of the
+  -- previous lookup's request
   stall := false;
   allocate := false;
   push_valid := false;
   piece := false;
+  next_valid := false;
+  undefine next_req;
   if l2_valid then
+    assert !req_valid | (!l2.swap & !l2.frame_start) "request outside a lookup";
     if l2.swap then
       stall := true;
       if swap_done then
@@ -311,20 +326,47 @@ begin
       if FRAME_CLEAR then clear_valid(); end;
       l2.frame_start := false;
     else
+      allocate := allocating();
+      if allocate then
+        victim := choose_victim();
+      end;
       for l: lane_t do
         has[l] := lane_hits(l2, l);
-        served[l] := false;
+        need[l] := needs_line(l, allocate);
       end;
-      a := alloc_lane(l2);
-      if a != LANES then
-        if credits > 0 & any_candidate(l2) then
-          allocate := true;
-          victim := choose_victim(l2);
+      if req_valid & !allocate & SPLIT_GROUPS & LANES > WAYS & req.full & !e1_valid then
+        piece := true;
+      end;
+
+      -- request for the lowest lane still without a line, made next cycle
+      a := LANES;
+      for l: lane_t do
+        if a = LANES & need[l] then a := l; end;
+      end;
+      if a != LANES & !piece then
+        next_valid := true;
+        next_req.block := l2.block[a];
+        for l: lane_t do
+          next_req.takers[l] := need[l] & l2.block[l] = l2.block[a];
+        end;
+        for w: way_t do
+          next_req.hit[w] := way_hit_by_group(l2, w);
+        end;
+        -- kept only where a group can split
+        if LANES > WAYS then
+          next_req.full := forall w: way_t do next_req.hit[w] end;
           for l: lane_t do
-            if l2.mask[l] & l2.block[l] = l2.block[a] then served[l] := true; end;
+            next_req.served[l] := l2.mask[l] & !need[l];
           end;
-        elsif SPLIT_GROUPS & forall w: way_t do way_hit_by_group(l2, w) end then
-          piece := true;
+        end;
+      end;
+
+      -- lanes that leave: the whole group, or the served lanes of a piece
+      for l: lane_t do
+        if piece then
+          leaving[l] := req.served[l];
+        else
+          leaving[l] := l2.mask[l];
         end;
       end;
 
@@ -333,7 +375,7 @@ begin
       push.watch := false;
       for w: way_t do push.named[w] := false; end;
       for l: lane_t do
-        if has[l] | served[l] then
+        if leaving[l] & !need[l] then
           if has[l] then
             line := hit_way(l2, l);
           else
@@ -349,14 +391,15 @@ begin
 
       if e1_valid then
         stall := true;
-      elsif forall l: lane_t do !l2.mask[l] | has[l] | served[l] end then
+      elsif forall l: lane_t do !need[l] end then
         push_valid := true;
       elsif piece then
-        -- lanes with lines leave; the rest stay as a group of their own
+        -- lanes with lines leave; the rest are looked up again as a group
         push_valid := true;
         stall := true;
         for l: lane_t do
-          if has[l] then
+          if req.served[l] then
+            assert has[l] "piece lane without a hit";
             l2.mask[l] := false;
             undefine l2.block[l];
           end;
@@ -373,17 +416,20 @@ begin
         assert !busy[victim] "busy line allocated";
         assert !fq[victim].pending "second request for a line";
         tags[victim].valid := true;
-        tags[victim].tag := l2.block[a];
+        tags[victim].tag := req.block;
         busy[victim] := true;
         owner[victim] := l2.view;
         plru := (victim + 1) % WAYS;
         fq[victim].pending := true;
         fq[victim].fill.view := l2.view;
         fq[victim].fill.stale := false;
-        fq[victim].fill.block := l2.block[a];
+        fq[victim].fill.block := req.block;
       end;
     end;
   end;
+
+  req_valid := next_valid;
+  req := next_req;
 
   -- credit from the link register, after the lookup that used the old busy
   credit_return := false;
@@ -556,6 +602,7 @@ begin
   undefine gen_view;
   undefine watched_fill;
   undefine l2;
+  undefine req;
   undefine owner;
   undefine credit_line;
   undefine loaded;
@@ -572,6 +619,7 @@ begin
   watched := false;
   l2_valid := false;
   stall_q := false;
+  req_valid := false;
   for w: way_t do
     tags[w].valid := false;
     busy[w] := false;

@@ -33,19 +33,27 @@ module dce_coord_out
   output logic [LANES*7-1:0]     coord_line
 );
 
-  // line-buffer pointer
+  // line-buffer pointer, clocked only on a push or a load
   logic [11:0] lbptr_q;
   logic [11:0] group_lbptr;
+  logic        lbptr_clk;
 
   assign group_lbptr = (push_first && push_frame_start) ? 12'd0 : lbptr_q;
   assign lbptr_cur = lbptr_q;
 
-  always_ff @(posedge clk) begin
+  dce_clock_gate u_gate_lbptr (
+    .clk       (clk),
+    .enable    (push || lbptr_load || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (lbptr_clk)
+  );
+
+  always_ff @(posedge lbptr_clk) begin
     if (!rst_n) begin
       lbptr_q <= '0;
     end else if (lbptr_load) begin
       lbptr_q <= lbptr_value;
-    end else if (push) begin
+    end else begin
       lbptr_q <= group_lbptr + 12'd1;
     end
   end
@@ -66,17 +74,6 @@ module dce_coord_out
       skid_valid <= !port_load && (skid_valid || push);
       out_space <= port_load || !(skid_valid || push);
     end
-  end
-
-  // incoming group, masked lanes zero
-  logic [LANES*16-1:0] in_x;
-  logic [LANES*16-1:0] in_y;
-  logic [LANES*7-1:0]  in_line;
-
-  for (genvar l = 0; l < LANES; l++) begin : g_in
-    assign in_x[16*l +: 16] = push_mask[l] ? push_x[16*l +: 16] : 16'd0;
-    assign in_y[16*l +: 16] = push_mask[l] ? push_y[16*l +: 16] : 16'd0;
-    assign in_line[7*l +: 7] = push_mask[l] ? push_line[7*l +: 7] : 7'd0;
   end
 
   // skid entry, written by every push and used only behind a full port
@@ -154,9 +151,9 @@ module dce_coord_out
     logic [6:0]  port_line;
 
     always_ff @(posedge lane_skid_clk) begin
-      skid_lane_x <= in_x[16*l +: 16];
-      skid_lane_y <= in_y[16*l +: 16];
-      skid_lane_line <= in_line[7*l +: 7];
+      skid_lane_x <= push_x[16*l +: 16];
+      skid_lane_y <= push_y[16*l +: 16];
+      skid_lane_line <= push_line[7*l +: 7];
     end
 
     always_ff @(posedge lane_port_clk) begin
@@ -165,9 +162,9 @@ module dce_coord_out
         port_y <= skid_lane_y;
         port_line <= skid_lane_line;
       end else begin
-        port_x <= in_x[16*l +: 16];
-        port_y <= in_y[16*l +: 16];
-        port_line <= in_line[7*l +: 7];
+        port_x <= push_x[16*l +: 16];
+        port_y <= push_y[16*l +: 16];
+        port_line <= push_line[7*l +: 7];
       end
     end
 

@@ -51,11 +51,11 @@ module dce_tags
   localparam int OWNER_ROWS = 4;
   localparam int PLRU_ROWS = SETS;
 
-  // L1: source block, one-hot selects and pairwise flags of each lane
+  // L1: source block, one-hot row select and pairwise flags of each lane
   logic [LANES-1:0][7:0]       l1_bx;
   logic [LANES-1:0][7:0]       l1_by;
-  logic [LANES-1:0][3:0]       l1_bank_sel;
-  logic [LANES-1:0][7:0]       l1_set_sel;
+  logic [LANES-1:0][4:0]       l1_row;
+  logic [LANES-1:0][ROWS-1:0]  l1_row_sel;
   logic [LANES-1:0][LANES-1:0] l1_same_block;
   logic [LANES-1:0][LANES-1:0] l1_same_set;
 
@@ -63,13 +63,13 @@ module dce_tags
     for (int l = 0; l < LANES; l++) begin
       l1_bx[l] = grp_x[16*l+7 +: 8];
       l1_by[l] = grp_y[16*l+7 +: 8];
-      l1_bank_sel[l] = 4'b0001 << {l1_by[l][0], l1_bx[l][0]};
-      l1_set_sel[l] = 8'b0000_0001 << {l1_by[l][1], l1_bx[l][2:1]};
+      l1_row[l] = {l1_by[l][0], l1_bx[l][0], l1_by[l][1], l1_bx[l][2:1]};
+      l1_row_sel[l] = ROWS'(1) << l1_row[l];
     end
     for (int l = 0; l < LANES; l++) begin
       for (int m = 0; m < LANES; m++) begin
         l1_same_block[l][m] = (l1_bx[l] == l1_bx[m]) && (l1_by[l] == l1_by[m]);
-        l1_same_set[l][m] = (l1_bank_sel[l] == l1_bank_sel[m]) && (l1_set_sel[l] == l1_set_sel[m]);
+        l1_same_set[l][m] = (l1_row[l] == l1_row[m]);
       end
     end
   end
@@ -85,8 +85,7 @@ module dce_tags
   logic                        l2_frame_start;
   logic [LANES-1:0][15:0]      l2_x;
   logic [LANES-1:0][15:0]      l2_y;
-  logic [LANES-1:0][3:0]       l2_bank_sel;
-  logic [LANES-1:0][7:0]       l2_set_sel;
+  logic [LANES-1:0][ROWS-1:0]  l2_row_sel;
   logic [LANES-1:0][LANES-1:0] l2_same_block;
   logic [LANES-1:0][LANES-1:0] l2_same_set;
 
@@ -103,20 +102,17 @@ module dce_tags
 
     logic [15:0] x;
     logic [15:0] y;
-    logic [3:0]  bank_sel;
-    logic [7:0]  set_sel;
+    logic [ROWS-1:0] row_sel;
 
     always_ff @(posedge lane_clk[l]) begin
       x <= grp_x[16*l +: 16];
       y <= grp_y[16*l +: 16];
-      bank_sel <= l1_bank_sel[l];
-      set_sel <= l1_set_sel[l];
+      row_sel <= l1_row_sel[l];
     end
 
     assign l2_x[l] = x;
     assign l2_y[l] = y;
-    assign l2_bank_sel[l] = bank_sel;
-    assign l2_set_sel[l] = set_sel;
+    assign l2_row_sel[l] = row_sel;
   end
 
   dce_clock_gate u_flags_gate (
@@ -143,33 +139,24 @@ module dce_tags
 
   // lookup: AND-OR read of each lane's row, then compare
   logic [LANES-1:0][ROWS-1:0]               row_sel;
+  logic [LANES-1:0][4:0]                    lane_row;
   logic [LANES-1:0][TAG_BITS-1:0]           lane_tag;
   logic [LANES-1:0][WAYS-1:0]               read_valid;
   logic [LANES-1:0][WAYS-1:0][TAG_BITS-1:0] read_tag;
-  logic [LANES-1:0][WAYS-1:0]               read_free;
-  logic [LANES-1:0][2:0]                    read_plru;
-  logic [LINES-1:0]                         free_line;
   logic [LANES-1:0][WAYS-1:0]               hit_way;
   logic [LANES-1:0]                         hit;
   logic [LANES-1:0]                         miss;
 
-  assign free_line = ~busy_q & ~wait_mask;
-
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
+      lane_row[l] = {l2_y[l][7], l2_x[l][7], l2_y[l][8], l2_x[l][9:8]};
       lane_tag[l] = {l2_y[l][14:9], l2_x[l][14:10]};
-      for (int k = 0; k < ROWS; k++) begin
-        row_sel[l][k] = l2_bank_sel[l][k / SETS] & l2_set_sel[l][k % SETS];
-      end
+      row_sel[l] = l2_row_sel[l];
       read_valid[l] = '0;
       read_tag[l] = '0;
-      read_free[l] = '0;
-      read_plru[l] = '0;
       for (int k = 0; k < ROWS; k++) begin
         read_valid[l] = read_valid[l] | (valid_q[k] & {WAYS{row_sel[l][k]}});
         read_tag[l] = read_tag[l] | (tag_q[k] & {WAYS*TAG_BITS{row_sel[l][k]}});
-        read_free[l] = read_free[l] | (free_line[k*WAYS +: WAYS] & {WAYS{row_sel[l][k]}});
-        read_plru[l] = read_plru[l] | (plru_q[k] & {3{row_sel[l][k]}});
       end
       for (int w = 0; w < WAYS; w++) begin
         hit_way[l][w] = l2_mask[l] && read_valid[l][w] && (read_tag[l][w] == lane_tag[l]);
@@ -179,65 +166,22 @@ module dce_tags
     end
   end
 
-  // victims: ways of the lane's set that are free and hit by no lane of the group
-  logic [LANES-1:0][WAYS-1:0] group_hit;
-  logic [LANES-1:0][WAYS-1:0] candidate;
-  logic [LANES-1:0]           has_candidate;
-  logic [LANES-1:0]           set_full;
-
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      group_hit[l] = hit_way[l];
-      for (int m = 0; m < LANES; m++) begin
-        group_hit[l] = group_hit[l] | (hit_way[m] & {WAYS{l2_same_set[l][m]}});
-      end
-      candidate[l] = read_free[l] & ~group_hit[l];
-      has_candidate[l] = |candidate[l];
-      set_full[l] = &group_hit[l];
-    end
-  end
-
-  // stall, kept flat: no priority chain over the lanes
-  logic lookup;
-  logic has_credit;
-  logic any_miss;
-  logic one_block;
-  logic miss_served;
-  logic all_served;
-  logic clear_cycle;
-
-  assign lookup = l2_valid && !swap_wait && !clear_wait;
-  assign clear_cycle = l2_valid && !swap_wait && clear_wait;
-  assign has_credit = (credits != 4'd0);
-  assign any_miss = |miss;
-  assign miss_served = has_credit && |(miss & has_candidate);
-
-  always_comb begin
-    one_block = 1'b1;
-    for (int l = 0; l < LANES; l++) begin
-      for (int m = l + 1; m < LANES; m++) begin
-        if (miss[l] && miss[m] && !l2_same_block[l][m]) begin
-          one_block = 1'b0;
-        end
-      end
-    end
-  end
-
-  assign all_served = !any_miss || (one_block && miss_served);
-  assign stall = l2_valid && (swap_wait || clear_wait || !out_space || !all_served);
-
-  // allocation for the lowest lane that misses
-  logic [LANES-1:0]         alloc_lane;
+  // allocation for the request of the previous lookup
+  logic                     req_valid;
+  logic [ROWS-1:0]          req_row_sel;
+  logic [15:0]              req_block;
+  logic [LANES-1:0]         req_cover;
+  logic [WAYS-1:0]          req_hit;
+  logic [WAYS-1:0]          req_wait;
+  logic [4:0]               req_row;
+  logic [WAYS-1:0]          req_free;
+  logic [2:0]               req_plru;
+  logic [WAYS-1:0]          candidate;
+  logic [LINES-1:0]         free_line;
+  logic                     has_credit;
   logic                     allocate;
-  logic [LANES-1:0]         served;
-  logic [LANES-1:0][1:0]    victim;
   logic [1:0]               alloc_way;
-  logic [4:0]               alloc_row;
-  logic [TAG_BITS-1:0]      alloc_tag;
-  logic [15:0]              alloc_block;
-  logic [ROWS-1:0]          alloc_row_sel;
-  logic                     piece;
-  logic                     leave;
+  logic [LANES-1:0]         covered;
 
   function automatic logic [1:0] plru_victim(input logic [3:0] free, input logic [2:0] tree);
     logic right;
@@ -263,71 +207,180 @@ module dce_tags
     end
   endfunction
 
+  // the waiting groups of the lookup cycle name a superset of those of the
+  // allocation cycle, since nothing is pushed while the group stalls, so
+  // their lines are taken from a register
+  assign free_line = ~busy_q;
+  assign has_credit = (credits != 4'd0);
+  assign req_row = {req_block[8], req_block[0], req_block[9], req_block[2:1]};
+
   always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      alloc_lane[l] = miss[l];
-      for (int m = 0; m < l; m++) begin
-        if (miss[m]) begin
-          alloc_lane[l] = 1'b0;
-        end
-      end
-      victim[l] = plru_victim(candidate[l], read_plru[l]);
+    req_free = '0;
+    req_plru = '0;
+    for (int k = 0; k < ROWS; k++) begin
+      req_free = req_free | (free_line[k*WAYS +: WAYS] & {WAYS{req_row_sel[k]}});
+      req_plru = req_plru | (plru_q[k] & {3{req_row_sel[k]}});
     end
+    candidate = req_free & ~req_hit & ~req_wait;
+  end
 
-    allocate = 1'b0;
-    alloc_way = '0;
-    alloc_row = '0;
-    alloc_tag = '0;
-    alloc_block = '0;
-    alloc_row_sel = '0;
-    for (int l = 0; l < LANES; l++) begin
-      if (alloc_lane[l]) begin
-        allocate = lookup && has_credit && has_candidate[l];
-        alloc_way = victim[l];
-        alloc_row = {l2_y[l][7], l2_x[l][7], l2_y[l][8], l2_x[l][9:8]};
-        alloc_tag = lane_tag[l];
-        alloc_block = {l2_y[l][14:7], l2_x[l][14:7]};
-        alloc_row_sel = row_sel[l];
-      end
-    end
+  assign allocate = req_valid && has_credit && |candidate;
+  assign alloc_way = plru_victim(candidate, req_plru);
+  assign covered = req_cover & {LANES{allocate}};
 
-    for (int l = 0; l < LANES; l++) begin
-      served[l] = 1'b0;
-      for (int m = 0; m < LANES; m++) begin
-        if (alloc_lane[m] && l2_same_block[l][m]) begin
-          served[l] = allocate && miss[l];
-        end
+  // write select of each line
+  logic [LINES-1:0] alloc_line_sel;
+
+  always_comb begin
+    for (int k = 0; k < ROWS; k++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        alloc_line_sel[k*WAYS+w] = allocate && req_row_sel[k] && (alloc_way == 2'(w));
       end
     end
   end
 
-  assign leave = lookup && out_space && all_served;
-  assign piece = lookup && out_space && !all_served && |(alloc_lane & set_full);
+  // lanes still without a line, and the lowest of them
+  logic [LANES-1:0]            need;
+  logic [LANES-1:0]            first_need;
+  logic [LANES-1:0][WAYS-1:0]  group_hit;
+  logic                        lookup;
+  logic                        clear_cycle;
+  logic                        all_lines;
+  logic                        leave;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      need[l] = miss[l] && !covered[l];
+    end
+    for (int l = 0; l < LANES; l++) begin
+      first_need[l] = need[l];
+      for (int m = 0; m < l; m++) begin
+        if (need[m]) begin
+          first_need[l] = 1'b0;
+        end
+      end
+      group_hit[l] = '0;
+      for (int m = 0; m < LANES; m++) begin
+        group_hit[l] = group_hit[l] | (hit_way[m] & {WAYS{l2_same_set[l][m]}});
+      end
+    end
+  end
+
+  assign lookup = l2_valid && !swap_wait && !clear_wait;
+  assign clear_cycle = l2_valid && !swap_wait && clear_wait;
+  assign all_lines = !(|need);
+  assign leave = lookup && out_space && all_lines;
+  assign stall = l2_valid && (swap_wait || clear_wait || !out_space || !all_lines);
+
+  // request for the lowest lane still without a line
+  logic [ROWS-1:0]  next_row_sel;
+  logic [15:0]      next_block;
+  logic [LANES-1:0] next_cover;
+  logic [WAYS-1:0]  next_hit;
+  logic [WAYS-1:0]  next_wait;
+  logic [WAYS-1:0]  lane_wait [LANES];
+
+  // waiting lines of each lane's row, read early from the one-hot select
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_wait[l] = '0;
+      for (int k = 0; k < ROWS; k++) begin
+        lane_wait[l] = lane_wait[l] | (wait_mask[k*WAYS +: WAYS] & {WAYS{row_sel[l][k]}});
+      end
+    end
+  end
+
+  always_comb begin
+    next_row_sel = '0;
+    next_block = '0;
+    next_hit = '0;
+    next_wait = '0;
+    for (int l = 0; l < LANES; l++) begin
+      next_row_sel = next_row_sel | (row_sel[l] & {ROWS{first_need[l]}});
+      next_block = next_block | ({l2_y[l][14:7], l2_x[l][14:7]} & {16{first_need[l]}});
+      next_hit = next_hit | (group_hit[l] & {WAYS{first_need[l]}});
+      next_wait = next_wait | (lane_wait[l] & {WAYS{first_need[l]}});
+    end
+    for (int l = 0; l < LANES; l++) begin
+      next_cover[l] = 1'b0;
+      for (int m = 0; m < LANES; m++) begin
+        next_cover[l] = next_cover[l] | (first_need[m] && l2_same_block[l][m]);
+      end
+      next_cover[l] = next_cover[l] && need[l];
+    end
+  end
+
+  // group split, generated only above WAYS lanes
+  logic             piece;
+  logic [LANES-1:0] piece_mask;
+
+  if (LANES > WAYS) begin : g_split
+    logic             req_full;
+    logic [LANES-1:0] req_served;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        req_full <= 1'b0;
+        req_served <= '0;
+      end else if (lookup) begin
+        req_full <= &next_hit;
+        req_served <= l2_mask & ~need;
+      end
+    end
+
+    assign piece = lookup && out_space && req_valid && req_full;
+    assign piece_mask = req_served;
+    assign push_mask = piece ? req_served : l2_mask;
+  end else begin : g_whole
+    assign piece = 1'b0;
+    assign piece_mask = '0;
+    assign push_mask = l2_mask;
+  end
+
+  // request registers, loaded at every lookup
+  logic req_clk;
+
+  dce_clock_gate u_req_gate (
+    .clk       (clk),
+    .enable    (lookup),
+    .scan_en   (scan_en),
+    .gated_clk (req_clk)
+  );
+
+  always_ff @(posedge req_clk) begin
+    req_row_sel <= next_row_sel;
+    req_block <= next_block;
+    req_cover <= next_cover;
+    req_hit <= next_hit;
+    req_wait <= next_wait;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_valid <= 1'b0;
+    end else begin
+      req_valid <= lookup && !all_lines && !piece;
+    end
+  end
 
   // coordinates to the skid buffer
   assign push = leave || piece;
   assign push_view = l2_view;
   assign push_first = l2_first;
   assign push_frame_start = l2_frame_start && l2_first;
-  assign push_last = l2_last && leave;
-  assign push_mask = piece ? hit : l2_mask;
+  assign push_last = l2_last && !piece;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic [1:0] way;
-      way = alloc_way;
-      for (int w = 0; w < WAYS; w++) begin
-        if (hit_way[l][w]) begin
-          way = 2'(w);
-        end
+      way[0] = hit_way[l][1] || hit_way[l][3];
+      way[1] = hit_way[l][2] || hit_way[l][3];
+      if (covered[l]) begin
+        way = way | alloc_way;
       end
       push_x[16*l +: 16] = push_mask[l] ? l2_x[l] : 16'd0;
       push_y[16*l +: 16] = push_mask[l] ? l2_y[l] : 16'd0;
-      if (hit[l] || (served[l] && !piece)) begin
-        push_line[7*l +: 7] = {l2_y[l][7], l2_x[l][7], l2_y[l][8], l2_x[l][9:8], way};
-      end else begin
-        push_line[7*l +: 7] = 7'd0;
-      end
+      push_line[7*l +: 7] = push_mask[l] ? {lane_row[l], way} : 7'd0;
     end
   end
 
@@ -353,7 +406,7 @@ module dce_tags
         clear_wait <= 1'b0;
       end
       if (piece) begin
-        l2_mask <= l2_mask & ~hit;
+        l2_mask <= l2_mask & ~piece_mask;
         l2_first <= 1'b0;
       end
     end
@@ -393,7 +446,7 @@ module dce_tags
       end
     end
 
-    assign write = allocate && alloc_row_sel[k];
+    assign write = allocate && req_row_sel[k];
 
     always_comb begin
       valid_next = valid_q[k];
@@ -404,9 +457,11 @@ module dce_tags
           tag_next[w] = source[12*w +: TAG_BITS];
         end
       end
-      if (write) begin
-        valid_next[alloc_way] = 1'b1;
-        tag_next[alloc_way] = alloc_tag;
+      for (int w = 0; w < WAYS; w++) begin
+        if (alloc_line_sel[k*WAYS+w]) begin
+          valid_next[w] = 1'b1;
+          tag_next[w] = {req_block[15:10], req_block[7:3]};
+        end
       end
       if (clear_cycle) begin
         valid_next = '0;
@@ -445,7 +500,7 @@ module dce_tags
   for (genvar g = 0; g < ROWS / OWNER_ROWS; g++) begin : g_owner
     dce_clock_gate u_gate (
       .clk       (clk),
-      .enable    (|alloc_row_sel[OWNER_ROWS*g +: OWNER_ROWS] && allocate || !rst_n),
+      .enable    (|req_row_sel[OWNER_ROWS*g +: OWNER_ROWS] && allocate || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (owner_clk[g])
     );
@@ -457,7 +512,7 @@ module dce_tags
         for (int w = 0; w < WAYS; w++) begin
           if (!rst_n) begin
             owner[r][w] <= 3'd0;
-          end else if (alloc_row_sel[OWNER_ROWS*g+r] && alloc_way == 2'(w)) begin
+          end else if (alloc_line_sel[(OWNER_ROWS*g+r)*WAYS+w]) begin
             owner[r][w] <= l2_view;
           end
         end
@@ -469,7 +524,6 @@ module dce_tags
 
   // pseudo-LRU trees and busy bits, one bank a gate
   logic [LINES-1:0] credit_clear;
-  logic [LINES-1:0] alloc_line_sel;
   logic             credit_taken;
   logic             plru_clk [BANKS];
   logic             busy_clk [BANKS];
@@ -477,12 +531,6 @@ module dce_tags
   always_comb begin
     credit_clear = '0;
     credit_clear[credit_line] = credit_valid;
-    alloc_line_sel = '0;
-    for (int k = 0; k < ROWS; k++) begin
-      for (int w = 0; w < WAYS; w++) begin
-        alloc_line_sel[k*WAYS+w] = allocate && alloc_row_sel[k] && (alloc_way == 2'(w));
-      end
-    end
   end
 
   assign credit_taken = credit_valid && busy_q[credit_line];
@@ -490,7 +538,7 @@ module dce_tags
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     dce_clock_gate u_plru_gate (
       .clk       (clk),
-      .enable    (allocate && alloc_row[4:3] == 2'(b) || !rst_n),
+      .enable    (allocate && req_row[4:3] == 2'(b) || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (plru_clk[b])
     );
@@ -502,7 +550,7 @@ module dce_tags
       for (int s = 0; s < PLRU_ROWS; s++) begin
         if (!rst_n) begin
           plru[s] <= 3'd0;
-        end else if (alloc_row_sel[PLRU_ROWS*b+s]) begin
+        end else if (req_row_sel[PLRU_ROWS*b+s]) begin
           plru[s] <= plru_update(plru[s], alloc_way);
         end
       end
@@ -512,7 +560,7 @@ module dce_tags
 
     dce_clock_gate u_busy_gate (
       .clk       (clk),
-      .enable    (allocate && alloc_row[4:3] == 2'(b) || credit_valid && credit_line[6:5] == 2'(b) || !rst_n),
+      .enable    (allocate && req_row[4:3] == 2'(b) || credit_valid && credit_line[6:5] == 2'(b) || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (busy_clk[b])
     );
@@ -543,7 +591,7 @@ module dce_tags
 
   assign miss_req = allocate;
   assign miss_req_view = l2_view;
-  assign miss_req_block = alloc_block;
-  assign miss_req_line = {alloc_row, alloc_way};
+  assign miss_req_block = req_block;
+  assign miss_req_line = {req_row, alloc_way};
 
 endmodule
