@@ -24,7 +24,7 @@ Resets
 
 ``rst_n`` and ``lite_rst_n`` are active low and may be asserted at any time, each independently of the other. Each must be held for at least four cycles of its clock. ``test_mode`` must be held low in operation.
 
-``rst_n`` must also reset the fetch unit's request queue and this master's port of the AXI interconnect, asserted at least as long as the block's own reset. Otherwise a credit or a read beat from before the reset can arrive after it, clear ``busy`` on a line that has been allocated again, or be taken as the first beat of a new mesh row.
+``rst_n`` must also reset the fetch unit's request queue, the resampler's queue of coordinates not yet read, and this master's port of the AXI interconnect, asserted at least as long as the block's own reset. A coordinate that survives the reset would wait for a refill that was flushed. Otherwise a credit or a read beat from before the reset can arrive after it, clear ``busy`` on a line that has been allocated again, or be taken as the first beat of a new mesh row.
 
 Resampler and fetch unit
 ------------------------

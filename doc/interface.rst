@@ -153,9 +153,9 @@ Lookup rules
 ~~~~~~~~~~~~
 
 1. A lane hits when a way of its set is valid, its tag matches and the line's owner is the running view. It does not matter whether the line is busy. The coordinate leaves with that line number, and the resampler holds it until the line's refill has been written.
-2. A lane misses otherwise. The lowest-numbered lane that misses allocates a line in its set. The victim is a way that is not busy, that no lane of the group hits and that no group waiting in the coordinate skid buffer names. Among such ways the set's pseudo-LRU tree chooses. The line's tag is written and made valid, it becomes busy with the running view as owner, and the request leaves on the miss link. Every lane of the group that misses on the same block takes the same line. One line is allocated a cycle.
-3. The group leaves in the cycle in which every lane has a line, including the lanes served by that cycle's allocation. Until then the whole group stalls and is looked up again in the next cycle. A group also stalls while no credit is held and while no way of the set can be a victim.
-4. When a set cannot give a line to every lane of a group while some lanes have one, which can happen only above four lanes, the lanes with lines leave with their ``coord_mask`` bits set and the others are looked up again in the next cycle as a group of their own, with the same ``coord_first`` and ``coord_lbptr`` rules applied to the pieces in order.
+2. A lane misses otherwise. In the cycle after the lookup that finds the miss, the lowest-numbered lane that still has no line allocates a line in its set. The victim is a way that is not busy, that no lane of the group hit in that lookup and that no group waiting in the coordinate skid buffer named in that lookup cycle. Among such ways the set's pseudo-LRU tree chooses. The line's tag is written and made valid, it becomes busy with the running view as owner, and the request leaves on the miss link. Every lane of the group that misses on the same block takes the same line. One line is allocated a cycle.
+3. The group leaves in the cycle in which every lane has a line, including the lanes served by that cycle's allocation, so a group with k blocks that miss spends k + 1 cycles in the lookup stage. Until then the whole group stalls and is looked up again in the next cycle. A group also stalls while no credit is held and while no way of the set can be a victim, and the allocation is tried again in every following cycle.
+4. When every way of the allocating lane's set is hit by the group, which can happen only above four lanes, the lanes that had lines at the lookup leave in the next cycle with their ``coord_mask`` bits set, and the others are looked up again in the cycle after as a group of their own. ``coord_first`` goes with the first piece and ``coord_last`` with the last, and each piece advances the line-buffer pointer by one.
 5. A credit returns the line number of a refill and clears the line's ``busy``. A credit for a line that is not busy is dropped and counts in ``LINK_ERR_COUNT``. Eight refills at most are in flight.
 6. The pseudo-LRU tree of a set has three bits and is updated at each allocation in the set, to point away from the allocated way. It is shared by all views and is not saved.
 
@@ -165,8 +165,10 @@ Outcomes where requests meet
 =================================================== ==================================================================
 Case                                                Outcome
 =================================================== ==================================================================
-Two lanes of one group miss on one block            One request; both lanes leave with the same line
-Two lanes miss on two blocks of one set             Two allocations in two cycles; the group leaves in the second
+Two lanes of one group miss on one block            One request, in the cycle after the lookup; both lanes leave with
+                                                    the same line in that cycle
+Two lanes miss on two blocks of one set             Two allocations in the two cycles after the lookup; the group
+                                                    leaves in the second
 A credit returns for the line being allocated       Cannot happen, since a busy line is never a victim
 A credit arrives in the cycle a request leaves      Both take effect; the credit count is unchanged
 A group hits a busy line of the running view        The group leaves; the resampler waits for the refill

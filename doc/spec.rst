@@ -71,7 +71,7 @@ A tile is 64x16 output pixels, so a frame of a view is 20x45 tiles. The mesh has
    * - L1
      - Source block of each lane, registered one-hot bank and set selects, registered same-block flags for every pair of lanes.
    * - L2
-     - Tag read by AND-OR on the one-hot selects, four-way compare, victim check, allocation and the lockstep stall.
+     - Tag read by AND-OR on the one-hot row selects, four-way compare and the lockstep stall. Allocation follows in the next cycle, from registers.
    * - O1
      - Coordinate skid buffer of two entries, the first of which is the port register set.
 
@@ -104,17 +104,16 @@ Tag protocol
 
 The lookup rules, the outcomes where requests meet and the rules for a swap are those of the Interface, sections Source cache and Context swap. The resampler's ordering rule for refills is stated in the Integration notes. This section fixes what L1 and L2 do in each cycle to follow those rules.
 
-L1 forms bx = x[14:7] and by = y[14:7] of every lane, which are non-negative because the coordinates are clamped. It registers the one-hot bank and set selects, the 11-bit tag ``{by[7:2], bx[7:3]}`` and a same-block flag for every pair of lanes.
+L1 forms bx = x[14:7] and by = y[14:7] of every lane, which are non-negative because the coordinates are clamped. It registers a one-hot select of the lane's row (bank and set, 32 rows), the 11-bit tag ``{by[7:2], bx[7:3]}`` and a same-block flag for every pair of lanes.
 
-L2 holds the tag array, the per-line ``busy`` and ``owner`` states, a three-bit pseudo-LRU tree for each of the 32 sets, and the credit count (0 to 8). In one cycle it does the following:
+L2 holds the tag array, the per-line ``busy`` and ``owner`` states, a three-bit pseudo-LRU tree for each of the 32 sets, and the credit count (0 to 8). Its lookup cycle does the following:
 
-1. Every lane reads the four ways of its set by AND-OR on its selects and hits on a way that is valid, whose tag matches and whose ``owner`` is the running view.
-2. The lowest-numbered lane without a hit allocates. Every lane whose same-block flag with that lane is set is served by the same allocation.
-3. The victim is a way of the allocating lane's set that is not busy, is not hit by any lane of the group and is not named in ``wait_mask``. The set's pseudo-LRU tree chooses among these. An allocation also needs a credit.
-4. An allocation writes the tag, sets ``valid`` and ``busy``, sets ``owner`` to the running view, points the tree away from the way, takes a credit and raises ``miss_req``.
-5. The group leaves when every lane in its mask has a line, counting the lanes served by this cycle's allocation, and ``out_space`` is high. Otherwise the stall holds it for a new lookup in the next cycle. Above four lanes, when the set has no victim left for a lane that misses, the lanes that have lines leave under ``coord_mask`` and the rest stay in L2 as a group of their own.
+1. Every lane reads the four ways of its row by AND-OR on its select and hits on a way that is valid and whose tag matches. No owner compare is needed, because every valid entry belongs to the running view: an allocation sets the owner to the running view, and ``swap_done`` clears every entry owned by another view. The protocol models hold this as an invariant.
+2. The lanes that are neither hit nor served by this cycle's allocation raise the stall. The lowest-numbered of them becomes the next request, which is registered with its row select, its block, the lanes on the same block that miss, the ways of that row that the group hits, and the ways of that row that ``wait_mask`` names.
 
-Every state change is written at the end of the cycle and is seen by the lookup of the next cycle, with no bypass. A line allocated in one cycle is therefore a hit for the lanes that look it up again in the next. The victim check uses ``busy`` as it stood at the start of the cycle, so a line freed by a credit becomes a candidate one cycle later. A credit and an allocation in one cycle both take effect and leave the count unchanged. A credit for a line that is not busy is dropped and raises ``ev_link_err``. Credits are accepted in every cycle, including the cycles of a swap.
+The allocation cycle works from the request registers only. The victim is a way of the row that is not busy, that the group hit in the lookup and ``wait_mask`` named then exclude, and the row's pseudo-LRU tree chooses among the rest. An allocation also needs a credit. It writes the tag, sets ``valid`` and ``busy``, sets ``owner`` to the running view, points the tree away from the way, takes a credit and raises ``miss_req``, and the lanes on the request's block take the new line in the same cycle. The group leaves when every lane in its mask has a line and ``out_space`` is high. A group with k blocks that miss therefore spends k + 1 cycles in L2. The waiting lines are taken from the lookup cycle because nothing is pushed while the group stalls, so they are a superset of those of the allocation cycle.
+
+Every state change is written at the end of the cycle and is seen by the lookup of the next cycle, with no bypass. The victim check uses ``busy`` as it stood at the start of the cycle, so a line freed by a credit becomes a candidate one cycle later, and a line allocated in the previous cycle is already busy. A credit and an allocation in one cycle both take effect and leave the count unchanged. A credit for a line that is not busy is dropped and raises ``ev_link_err``. Credits are accepted in every cycle, including the cycles of a swap. Above four lanes, when every way of the request's row is hit by the group, the lanes that had lines leave under ``coord_mask`` and the rest stay in L2 as a group of their own. That logic is generated only when ``LANES`` exceeds the four ways.
 
 ``wait_mask`` names the lines of every valid lane of both skid entries, including the group on the port. Together with the resampler's ordering rule it ensures that no line is refilled while a coordinate that names it has still to be read.
 
@@ -136,8 +135,8 @@ T                   Last outgoing group transferred, ``swap_req`` raised
 T + 1 to T + 32     32 chain shifts, view state written and read
 T + 33              ``swap_done``, entries owned by other views made invalid
 T + 34              Frame-start clear, first tile of a frame only
-T + 35 to T + 38    Lookup of the first incoming group, one allocation a cycle for up to four blocks
-T + 39              First incoming group transferred
+T + 35 to T + 39    Lookup of the first incoming group, then one allocation a cycle for up to four blocks
+T + 40              First incoming group transferred
 =================== ==========================================================================
 
 The gap is at most 39 cycles at four lanes and 41 at six, against the 56 of the Interface. The margin of at least 15 cycles covers a slower restore path or extra register stages in the context engine. When refills are in flight, the first incoming group may also wait for a credit, which this budget does not cover.
@@ -305,7 +304,7 @@ Throughput
 
 Eight views of 1280 x 720 at 30 frames per second are 221.2 M coordinates a second. At 82.5 MHz that is 2.681 a cycle, and the goal is set at 2.682 to round up. A frame of a view is 900 tiles, so the block runs 216,000 tiles a second and has 381.9 cycles for each.
 
-At four lanes a tile takes 256 cycles, and with a swap at every tile boundary 256 + 56 = 312. That leaves 69.9 cycles a tile for allocations. A warp at unit scale brings 16 new blocks a tile. Even if each of their allocations cost a cycle, that is 16 of the 69.9.
+At four lanes a tile takes 256 cycles, and with a swap at every tile boundary 256 + 56 = 312. That leaves 69.9 cycles a tile for allocations. A warp at unit scale brings 16 new blocks a tile. Each costs one cycle of L2, so they take 16 of the 69.9.
 
 At three lanes a tile is 342 groups, or 398 cycles with a swap. Eight views would need 86.0 M cycles a second against 82.5, so at three lanes the product carries six views.
 
@@ -393,12 +392,43 @@ To be entered: the cell count of each unit after trial synthesis, and the ``LANE
 Protocol model
 --------------
 
-To be entered: the results of the protocol models.
+The source-cache tag protocol was checked in Murphi with rumur before the tag unit was written, in two models under models/. ``make model`` runs both with every configuration and a set of variants that each switch one rule off and must fail. It runs outside CI and takes about eight minutes on four threads.
+
+The message model lets the tag unit, the context engine, the fetch unit and the resampler take atomic steps in any order. Its messages are the miss request, the credit, the coordinate transfer from the skid buffer, the swap request, save and restore with ``swap_done``, and ``rst_n``, which resets every process of the ``clk`` domain, the resampler's queue included, but keeps the snapshot memory and the cache lines. A message that arrives in a state that does not expect it is an error: a credit for a line that is not busy, a save or ``swap_done`` while the tag unit runs, a swap request while the context engine is busy, or a request beyond the fetch unit's slots.
+
+The pipeline model fires one rule per clock cycle. It holds L2 with its request registers, the two-entry skid buffer with its registered space flag, and the tables: the tag and valid bit of every line with a snapshot for each view, ``busy``, ``owner``, the pseudo-LRU trees and the credits. It applies the lookup rules of the Interface as the RTL times them: the lockstep stall, allocation in the cycle after the lookup, one allocation a cycle, the group leaving in its last allocation cycle, the victim exclusions, the split of groups, the swap with its owner check and the frame-start clear.
+
+Both check ownership (every busy line has exactly one refill in flight, credits plus busy lines equal eight, a block has at most one valid line, and every valid entry belongs to the loaded view), data (a coordinate's line holds its view, frame and block when the resampler reads it, given the ordering rule for refills) and order (pieces follow their group, and no group is repeated or lost). The message model also proves that the pipeline can drain from every state. The pipeline model checks for deadlock only.
+
+========================================================== ============ ==========
+Run                                                        States       Time, s
+========================================================== ============ ==========
+Messages, one lane, two ways, two blocks, two views        6,214,179    103
+Pipeline, two lanes, one set of two ways, two views        1,902,083    156
+Pipeline, three lanes, two ways, three blocks, one view    531,593      109
+========================================================== ============ ==========
+
+The times are for two threads. Some idle fields are undefined to keep the state counts down, and the data check follows one watched coordinate at a time, which changes no behaviour. The models leave out more than one set, the three-lane pipeline with two views (it did not finish within five minutes), partial masks from the interpolator, ``coord_last`` and the line-buffer pointer, rumur's liveness check in the pipeline model, fairness beyond the existence of a draining continuation, and reset in the pipeline model.
+
+Each switched-off rule gives a counterexample, and each counterexample is a testbench case:
+
+========================================== =====================================================================
+Rule switched off                          Counterexample
+========================================== =====================================================================
+Skid exclusion (pipeline)                  ``coord_ready`` low, a group on blocks A and B of one set waits on the port; the next group starts a new frame of the same view on A, which misses after the clear and takes A's old line while the waiting group still names it
+Skid exclusion across a swap (messages)    Groups of view 0 wait in the skid buffer; view 1, restored meanwhile, takes one of their lines for its own block, and the refill lands before the waiting group is read
+Split of groups (pipeline, three lanes)    A group on A, B and C of a two-way set: A and B are hit, C has no victim, and without the split every lane stalls for ever
+Saved bits (messages)                      A snapshot from before ``rst_n`` restores an entry whose owner has reset to the same view, and the lane reads a line that was never written
+Owner check (messages)                     View 1 takes a line that view 0 saved as valid; on the swap back the entry would be restored valid
+Frame-start clear (both)                   A block of the previous frame of the view is hit with no new request
+========================================== =====================================================================
+
+The models settled three points of the specification: the skid exclusion must cover groups of the outgoing view, because a swap does not wait for the skid buffer to drain; the resampler's coordinate queue must be reset with ``rst_n`` together with the fetch unit's request queue; and the owner compare of a hit can be left out of the RTL because swaps keep every valid entry owned by the running view.
 
 Reference model
 ---------------
 
-To be entered: the reference model and how the testbench uses it.
+The reference model is a SystemVerilog package, ``dce_ref_pkg`` in model/, written from the Interface. It gives the tile walk, the bilinear interpolation with its rounding and clamp, the block, bank, set, tag and line of a coordinate, the descriptor checks, the signed EDF key and the choice among eligible views, the (64,57) encoder and decoder, and a cache model that keeps, for every view, the blocks it has requested and the line each holds. The testbench's resampler compares every lane of every transferred group with the model, and its fetch unit model checks every miss request and returns credits in order after a fixed refill latency.
 
 Limitations
 -----------
