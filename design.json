@@ -57,6 +57,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=sets",
       "+test=reset_core",
       "+test=reset_lite",

@@ -157,7 +157,7 @@ Lookup rules
 3. The group leaves in the cycle in which every lane has a line, including the lanes served by that cycle's allocation, so a group with k blocks that miss spends k + 1 cycles in the lookup stage. Until then the whole group stalls and is looked up again in the next cycle. A group also stalls while no credit is held and while no way of the set can be a victim, and the allocation is tried again in every following cycle.
 4. When every way of the allocating lane's set is hit by the group, which can happen only above four lanes, the lanes that had lines at the lookup leave in the next cycle with their ``coord_mask`` bits set, and the others are looked up again in the cycle after as a group of their own. ``coord_first`` goes with the first piece and ``coord_last`` with the last, and each piece advances the line-buffer pointer by one.
 5. A credit returns the line number of a refill and clears the line's ``busy``. A credit for a line that is not busy is dropped and counts in ``LINK_ERR_COUNT``. Eight refills at most are in flight.
-6. The pseudo-LRU tree of a set has three bits and is updated at each allocation in the set, to point away from the allocated way. It is shared by all views and is not saved.
+6. The pseudo-LRU tree of a set has three bits and is updated at each allocation in the set, to point away from the allocated way. Bit 0 chooses between ways 0 and 1 (when clear) and ways 2 and 3, bit 1 between ways 0 and 1, and bit 2 between ways 2 and 3, a clear bit pointing at the lower side or way. When the pointed side holds no candidate the other side is taken. The tree is shared by all views and is not saved.
 
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -196,7 +196,7 @@ Context swap
 
 When the picked view differs from the running one, the running view's context is saved and the picked view's restored. The context is the tag and valid bit of every line, and the view state (the line-buffer pointer). The ``owner`` and ``busy`` states and the pseudo-LRU trees are not swapped. The gap at the coordinate port from the last group of the outgoing tile to the first group of the incoming one is at most 56 cycles when the outgoing view has no refill in flight and ``coord_ready`` is high, and the swap never waits for a refill.
 
-An entry is restored valid only if it was saved valid and the line's owner is still the incoming view. A view that has not been saved since ``rst_n`` is restored with every entry invalid and its line-buffer pointer at zero, and neither memory is read for it. At the first tile of a frame, every valid bit of the view is cleared before its first lookup, whether its context was restored or kept, so no block of the previous frame is reused.
+An entry is restored valid only if it was saved valid and the line's owner is still the incoming view. A view that has not been saved since ``rst_n``, or whose incoming tile starts a frame, is restored with every entry invalid and its line-buffer pointer at zero, and neither memory is read for it, so such a restore raises no error event. Every completed restore counts in ``SWAP_COUNT``, the first after ``rst_n`` included. At the first tile of a frame, every valid bit of the view is cleared before its first lookup, whether its context was restored or kept, so no block of the previous frame is reused.
 
 Error correction
 ----------------

@@ -363,7 +363,7 @@ In B0 the 179 pins of the coordinate bus share the eastern 800 um of the north e
 Throughput measurement
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The workload run of the testbench holds ``coord_ready`` high and models the fetch unit with a refill latency of 50 cycles from ``miss_valid`` to ``miss_credit``. Its eight views are all enabled and use a warp at unit scale, in which every mesh point holds its own output position. Descriptors are fed so that the view changes at every tile boundary. It prints three figures.
+The workload run of the testbench holds ``coord_ready`` high and models the fetch unit with a refill latency of 40 cycles from ``miss_valid`` to ``miss_credit``. Its eight views are all enabled and run 48 tiles, six a view, and descriptors are fed so that the view changes at every tile boundary. Views 0 to 3 use a warp at unit scale shifted by 3 pixels off the block grid, so each of their tiles brings 18 new blocks. Views 4 to 7 fold their whole output into eight blocks, which miss at the frame start and hit after it. The run raises 464 misses. It prints three figures.
 
 .. list-table::
    :header-rows: 1
