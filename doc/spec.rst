@@ -387,7 +387,19 @@ The same run gives the switching activity for the power analysis.
 Size
 ----
 
-To be entered: the cell count of each unit after trial synthesis, and the ``LANES`` setting chosen from it.
+The cell count of the whole block was taken from a flat synthesis by ``scripts/count_cells.sh``, which maps with Yosys and ABC to the ss library with the SRAMs as black boxes, at three settings of ``LANES`` (commit 01be9e9).
+
+========= ========== ======================================================
+LANES     Cells      Throughput at the coordinate port
+========= ========== ======================================================
+3         35,634     3 a cycle, six views
+4         39,769     4 a cycle, eight views
+5         46,276     5 a cycle
+========= ========== ======================================================
+
+Three lanes come nearest the planned 35,000 cells, but they give three coordinates a cycle, against the specification's limit of four, and carry only six views. ``LANES`` is therefore 4, the smallest setting that meets the throughput limits.
+
+The flow's own synthesis, which maps for delay with the adders built as trees (flow/config.mk), gives 72,507 cells at four lanes, 3,310 of them buffers and ties, and placement adds about 8,000 buffers (run a0-place-2). The largest units at four lanes, from synthesis of each alone before the lookup stage was restructured, are the tag unit at about 17,000 cells and the interpolator with its four lanes at about 14,500. Both exceed the plan's estimates (10,000, and 6,000 plus 2,000 a lane). The tag unit's four 32-way AND-OR reads of the tag, state and tree bits, and the interpolator's six blends a lane, account for most of the difference.
 
 Protocol model
 --------------
