@@ -1,0 +1,101 @@
+FLOW_BUILD ?= build/flow
+FLOW_THREADS := 8
+FLOW_RTL ?= rtl/dce_pkg.sv $(filter-out rtl/dce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+FLOW_LOGS := $(FLOW_BUILD)/logs
+FLOW_CI_ODB := $(FLOW_BUILD)/global/malekula_dce.odb
+FLOW_PLACED_ODB := $(FLOW_BUILD)/place/malekula_dce.odb
+FLOW_TIME = /usr/bin/time -a -o $(FLOW_LOGS)/times.txt -f '$(1) %e s %M KB'
+FLOW_OPENROAD := env FLOW_BUILD=$(FLOW_BUILD) nice openroad -no_init -threads $(FLOW_THREADS) -exit
+FLOW_COMMON := flow/load.tcl flow/settings.tcl
+
+# A stage reruns only when the content of its inputs or of an earlier stage's inputs changes: its stamp is named by a
+# hash of both.
+flow_key = $(shell (echo $(2); cat $(1)) | sha1sum | cut -c1-16)
+FLOW_KEY_views := $(call flow_key,flow/macro_views.tcl,)
+FLOW_KEY_synth := $(call flow_key,$(FLOW_RTL) flow/config.mk,$(FLOW_KEY_views))
+FLOW_KEY_floorplan := $(call flow_key,flow/floorplan.tcl $(FLOW_COMMON),$(FLOW_KEY_synth))
+FLOW_KEY_pins := $(call flow_key,flow/pins.tcl $(FLOW_COMMON),$(FLOW_KEY_floorplan))
+FLOW_KEY_pdn := $(call flow_key,flow/pdn.tcl $(FLOW_COMMON),$(FLOW_KEY_pins))
+FLOW_KEY_global := $(call flow_key,flow/global_place.tcl constraints/func.sdc $(FLOW_COMMON),$(FLOW_KEY_pdn))
+FLOW_KEY_place := $(call flow_key,flow/place.tcl constraints/func.sdc $(FLOW_COMMON),$(FLOW_KEY_global))
+FLOW_KEY_report := $(call flow_key,flow/report.tcl flow/layout_image.py $(FLOW_COMMON),$(FLOW_KEY_place))
+FLOW_KEY_ci := $(call flow_key,flow/ci_check.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_COMMON),$(FLOW_KEY_global))
+flow_stamp = $(FLOW_STAMPS)/$(1).$(FLOW_KEY_$(1))
+
+.PHONY: views synth floorplan pins pdn global place ci-place report check-floorplan check-floorplan-bad
+
+views: $(call flow_stamp,views)
+synth: $(call flow_stamp,synth)
+floorplan: $(call flow_stamp,floorplan)
+pins: $(call flow_stamp,pins)
+pdn: $(call flow_stamp,pdn)
+global: $(call flow_stamp,global)
+place: $(call flow_stamp,place)
+ci-place: $(call flow_stamp,ci)
+report: $(call flow_stamp,report)
+
+# run-time copies of the SRAM views
+$(call flow_stamp,views):
+	mkdir -p $(FLOW_STAMPS)
+	rm -f $(FLOW_STAMPS)/views.*
+	tclsh flow/macro_views.tcl $(FLOW_BUILD)/views
+	touch $@
+
+# synthesis, by the stock flow
+FLOW_ORFS := $(FLOW_BUILD)/orfs
+FLOW_NETLIST := $(FLOW_ORFS)/results/sky130hd/malekula_dce/base/1_2_yosys.v
+$(call flow_stamp,synth): | $(call flow_stamp,views)
+	rm -f $(FLOW_STAMPS)/synth.*
+	rm -rf $(FLOW_ORFS) $(FLOW_BUILD)/synth
+	mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/synth
+	env TMPDIR=/tmp $(call FLOW_TIME,synth) nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_ORFS) NUM_CORES=$(FLOW_THREADS) \
+	    MACRO_VIEWS=$(CURDIR)/$(FLOW_BUILD)/views VERILOG_FILES="$(addprefix $(CURDIR)/,$(FLOW_RTL))" \
+	    $(CURDIR)/$(FLOW_NETLIST) > $(FLOW_LOGS)/synth.log 2>&1 || (tail -20 $(FLOW_LOGS)/synth.log; exit 1)
+	cp $(FLOW_NETLIST) $(FLOW_BUILD)/synth/malekula_dce.v
+	touch $@
+
+# own stages, each on the database of the one before
+define flow_stage
+$(call flow_stamp,$(1)): | $(call flow_stamp,$(2))
+	rm -f $(FLOW_STAMPS)/$(1).*
+	mkdir -p $(FLOW_LOGS)
+	MACRO_VIEWS=$(FLOW_BUILD)/views $(call FLOW_TIME,$(1)) $(FLOW_OPENROAD) flow/$(3).tcl > $(FLOW_LOGS)/$(1).log 2>&1 || \
+	    (tail -20 $(FLOW_LOGS)/$(1).log; exit 1)
+	touch $$@
+endef
+$(eval $(call flow_stage,floorplan,synth,floorplan))
+$(eval $(call flow_stage,pins,floorplan,pins))
+$(eval $(call flow_stage,pdn,pins,pdn))
+$(eval $(call flow_stage,global,pdn,global_place))
+$(eval $(call flow_stage,place,global,place))
+$(eval $(call flow_stage,report,place,report))
+
+# checks on the globally placed database, in both modes
+$(call flow_stamp,ci): | $(call flow_stamp,global)
+	rm -f $(FLOW_STAMPS)/ci.*
+	for mode in func shift; do \
+	    CHECK_SDC=constraints/$$mode.sdc MACRO_VIEWS=$(FLOW_BUILD)/views $(FLOW_OPENROAD) flow/ci_check.tcl \
+	        > $(FLOW_LOGS)/ci_$$mode.log 2>&1 || (grep -E '^FAIL|Error' $(FLOW_LOGS)/ci_$$mode.log; exit 1); \
+	done
+	touch $@
+
+# floorplan and scan targets
+check-floorplan: place
+	CHECK_ODB=$(FLOW_PLACED_ODB) CHECK_SETTINGS=flow/settings.tcl $(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+# Each bad case must fail on exactly its own fault: one in the settings, one in the database.
+check-floorplan-bad: place
+	mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/checks
+	if CHECK_ODB=$(FLOW_PLACED_ODB) CHECK_SETTINGS=tests/cases/floorplan_unmirrored.tcl $(FLOW_OPENROAD) \
+	    scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_unmirrored.log 2>&1; then \
+	    echo "the floorplan check passed unmirrored settings"; exit 1; fi
+	grep '^FAIL setting places u_mesh2 in row north at R0' $(FLOW_LOGS)/check_unmirrored.log
+	CHECK_ODB=$(FLOW_PLACED_ODB) CHECK_BAD_ODB=$(FLOW_BUILD)/checks/turned.odb $(FLOW_OPENROAD) \
+	    tests/cases/floorplan_turned_macro.tcl > $(FLOW_LOGS)/turned_macro.log 2>&1
+	if CHECK_ODB=$(FLOW_BUILD)/checks/turned.odb CHECK_SETTINGS=flow/settings.tcl $(FLOW_OPENROAD) \
+	    scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_turned.log 2>&1; then \
+	    echo "the floorplan check passed a turned macro"; exit 1; fi
+	grep '^FAIL u_mesh3 is at R0' $(FLOW_LOGS)/check_turned.log
+	grep '^FAIL coord_valid is on the west edge' $(FLOW_LOGS)/check_turned.log

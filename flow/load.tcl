@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+proc read_libraries {} {
+    global cell_libs slow_lib views sram_512 sram_256
+    read_liberty $cell_libs/$slow_lib
+    read_liberty $views/${sram_512}_TT_1p8V_25C.lib
+    read_liberty $views/${sram_256}_TT_1p8V_25C.lib
+}
+
+proc read_physical {} {
+    global platform views sram_512 sram_256
+    read_lef $platform/lef/sky130_fd_sc_hd.tlef
+    read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+    read_lef $views/$sram_512.lef
+    read_lef $views/$sram_256.lef
+}
+
+proc stage_db {stage} {
+    global build design
+    return $build/$stage/$design.odb
+}
+
+proc load_stage {stage} {
+    read_libraries
+    read_db [stage_db $stage]
+}
+
+proc save_stage {stage} {
+    file mkdir [file dirname [stage_db $stage]]
+    write_db [stage_db $stage]
+}
+
+proc um {dbu} {
+    return [expr {$dbu / 1000.0}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * 1000)}]
+}
