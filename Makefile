@@ -15,7 +15,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/function
 
 # protocol models, outside CI
 model:
@@ -28,9 +28,11 @@ ci-deps:
 
 test: ci
 
-ci: function ci-place
-	signoff run $(CONFIG) --early build/flow/place/malekula_dce.odb --out build/signoff/early
-	$(MAKE) check-floorplan
+# the function checks and the flow run side by side
+ci:
+	$(MAKE) -j2 function ci-place
+	$(MAKE) check-floorplan check-floorplan-bad
+	signoff run $(CONFIG) --early $(FLOW_PLACED_ODB) --out build/signoff/early
 
 # whole sign-off, outside CI
 signoff:
