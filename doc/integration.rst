@@ -6,15 +6,15 @@ Malekula-DCE is delivered as a flat hard block in two revisions. A0 has the coor
 Clocks
 ------
 
-``clk`` is the 82.5 MHz core clock. ``lite_clk`` is the top's divide-by-two of ``clk`` and must reach its own pin, with each of its rising edges produced by a rising edge of ``clk``. There is no synchronizer between the two domains, and the paths between them are timed as ordinary synchronous paths. The block's constraints declare ``lite_clk`` as a generated clock of ``clk`` and model the delay of the top's divider and its clock routing as source latency of ``lite_clk``, with a minimum and a maximum.
+``clk`` is the 82.5 MHz core clock. ``lite_clk`` is the top's divide-by-two of ``clk`` and must reach its own pin, with each of its rising edges produced by a rising edge of ``clk``. There is no synchronizer between the two domains, and the paths between them are timed as ordinary synchronous paths. The block's constraints declare ``lite_clk`` as a generated clock of ``clk`` with aligned edges. The delay of the top's divider and its clock routing is not given as source latency, which the sign-off does not accept on a generated clock. It is covered instead by extra uncertainty between the two clocks: 0.85 ns of hold from ``clk`` to ``lite_clk`` and 1.16 ns of setup from ``lite_clk`` to ``clk``, which take the late end of the window where it shortens a path and give its early end no credit.
 
 The top must therefore hold the delay from a rising edge of ``clk`` at the ``clk`` pin to the rising edge of ``lite_clk`` that it produces at the ``lite_clk`` pin inside that window, at every corner. A phase outside the window is not covered by the block's sign-off.
 
 =================================================== ========
 Quantity                                            Value
 =================================================== ========
-Source latency of ``lite_clk`` after ``clk``, least 0.2 ns
-Source latency of ``lite_clk`` after ``clk``, most  0.8 ns
+Delay of ``lite_clk`` after ``clk``, least          0.2 ns
+Delay of ``lite_clk`` after ``clk``, most           0.8 ns
 =================================================== ========
 
 Both clocks must run while their resets are held, because every flip-flop has a synchronous reset. In scan shift the tester drives both clock pins in phase with the 20 MHz shift clock.
@@ -45,7 +45,7 @@ The descriptor source must send the descriptors of each view in raster order wit
 Power grid
 ----------
 
-The block uses met1 to met4 for signals. Met5 belongs to the top's grid, whose straps are pushed down into the block and are its supply pins. Inside the block they land by via4 on the SRAM supply rings and on the block's met4 straps. The pitch and offset of the met5 straps are set by the block's power-grid script and must match the top's grid.
+The block uses met1 to met4 for signals. Met5 belongs to the top's grid, whose straps are pushed down into the block and are its supply pins. Inside the block they land by via4 on the SRAM supply rings and on the block's met4 straps. The met5 straps are 1.6 um wide at a pitch of 27.2 um, and the top's grid must match them.
 
 The block holds its own static drop below met5 to the limit given in the Specification, section Power grid. The drop of the top's grid down to the met5 straps adds to it, so the top must budget its own share on top of the block's.
 

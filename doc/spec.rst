@@ -207,7 +207,7 @@ The registers, the AXI4-Lite slave and the interrupt status live in the ``lite_c
 Clocking
 --------
 
-``clk`` clocks the whole core and every SRAM. ``lite_clk`` is the top's divide-by-two of ``clk`` and enters on its own pin. It is declared as a generated clock of ``clk``, and the delay of the top's divider is modelled as source latency, within the window that the Integration notes give. Paths between the two domains are ordinary synchronous paths with no synchronizer and no timing exception, and each has at least one ``clk`` period. Every clock has a setup uncertainty of 0.36 ns and a hold uncertainty of 0.05 ns.
+``clk`` clocks the whole core and every SRAM. ``lite_clk`` is the top's divide-by-two of ``clk`` and enters on its own pin. It is declared as a generated clock of ``clk`` with aligned edges, and the window that the Integration notes give for the delay of the top's divider is covered by extra uncertainty between the two clocks. Paths between the two domains are ordinary synchronous paths with no synchronizer and no timing exception, and each has at least one ``clk`` period. Every clock has a setup uncertainty of 0.36 ns and a hold uncertainty of 0.05 ns.
 
 ================ ========= =========
 Clock            Period    Mode
@@ -289,7 +289,7 @@ The region east of the middle and north rows, about 1,350 x 1,150 um, holds the 
 Power grid
 ----------
 
-Signals use met1 to met4 only. Met5 carries only the top's grid, whose straps are pushed down into the block and are the block's supply pins. They land by via4 on the met4 rings of the SRAMs, which cannot be reached on any lower layer, and on the block's met4 straps, which feed the met1 rails. The pitch of the met5 straps follows the top's grid and is set by the flow. Static drop below met5 is held to 2% on each rail, with every SRAM counted with 5 mW on top of its Liberty power.
+Signals use met1 to met4 only. Met5 carries only the top's grid, whose straps are pushed down into the block and are the block's supply pins. They land by via4 on the met4 rings of the SRAMs, which cannot be reached on any lower layer, and on the block's met4 straps, which feed the met1 rails. The met5 straps are 1.6 um wide at a pitch of 27.2 um. Static drop below met5 is held to 2% on each rail, with every SRAM counted with 5 mW on top of its Liberty power.
 
 Revision B0
 -----------
