@@ -1621,6 +1621,8 @@ module dce_tb;
     end
     if (unswapped_boundaries != 0 || measured_swaps == 0)
       fail("the workload did not swap at every tile boundary");
+    if (worst_swap_gap > 56)
+      fail($sformatf("swap gap of %0d cycles at the coordinate port, at most 56 allowed", worst_swap_gap));
     $display("FIGURE coords_per_cycle %0.6f", best_tile_rate);
     $display("FIGURE swap_cycles %0d", worst_swap_gap);
     $display("FIGURE workload_coords_per_cycle %0.6f", real'(measure_coords) / real'(measure_last - measure_first + 1));
@@ -1776,6 +1778,14 @@ module dce_tb;
     if (skid_witness < 8)
       fail("the waiting-group case of the victim rule was not reached");
     ready_mode = READY_HIGH;
+
+    // view 3 waits with its first rows held while view 2 jumps to the last row pair
+    send(2, 2, 44, 12);
+    wait_sent();
+    wait_idle();
+    if (rows_fetched[3] != 3)
+      fail($sformatf("view 3 fetched %0d rows before its first tile ran", rows_fetched[3]));
+
     latency_mode = LATENCY_RANDOM;
     latency_min = 2;
     latency_max = 30;
@@ -1980,6 +1990,18 @@ module dce_tb;
     final_checks("snapshot errors");
     $display("ecc: %0d corrected and %0d uncorrectable expected, %0d snapshot rows of the running view unresolved",
              cache.corrected + desc_corrected, cache.uncorrectable + desc_uncorrectable, $countones(cache.suspect));
+
+    // a frame start reads neither memory, so an error saved with the view raises no event
+    wait_view_tile(0, 5);
+    arm(0, 7, 0, 1'b1, 1'b0);
+    send(1, 4, 0, deadline + 9);
+    wait_view_tile(1, 5);
+    arm(1, 12, 0, 1'b1, 1'b0);
+    send(0, 0, 0, deadline + 10);
+    wait_view_tile(0, 6);
+    send(1, 0, 0, deadline + 11);
+    wait_sent();
+    final_checks("frame start after saved errors");
   endtask
 
   // full queue, disabled views, bad descriptors, AXI errors, credits and the link
