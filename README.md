@@ -49,6 +49,6 @@ The project needs the sign-off command `signoff` (version 1.6), OpenROAD, OpenRO
 
 ## Status
 
-Closed: the specification and interface, the protocol models, the RTL of every unit at four lanes, the testbench with its eleven runs (mutants pass at 28 of 30 and 15 of 20 in control logic), and the flow through detailed placement, whose worst setup slack at ss is positive. ``LANES`` is 4: three lanes come nearest the planned 35,000 cells but miss the limit of four coordinates a cycle (Specification, section Size).
+Closed: the specification and interface, the protocol models, the RTL of every unit at four lanes, the testbench with its eleven runs (mutants pass at 29 of 30, and 16 of 20 in control logic), and the flow through detailed placement, whose worst setup slack at ss is positive. ``LANES`` is 4: three lanes come nearest the planned 35,000 cells but miss the limit of four coordinates a cycle (Specification, section Size).
 
-Open: see signoff/pending, one row a check that has not passed yet. Five mutants survive in control logic (a scheduler delay counter, bit 28 of a wrapping counter, and three in the context engine's swap start) and two over all modules; each still needs a sharper test. Scan stitching, the clock trees, routing, the GDS, the whole sign-off run, coverage and RTL freeze are the next work, followed by the B0 ECO.
+Open: see signoff/pending, one row a check that has not passed yet. Five mutants of the draw survive. Four cannot be seen at the ports in a short test: the owner reset of lines that are always written before they are read, a 33rd chain shift that moves zeros into an all-zero chain, bit 28 of the miss counter, and a swap request for the view already loaded, which the interpolator never raises. The fifth, a scheduler delay counter, shifts the moment a new pick is shown by a few cycles, which the interface leaves free. Scan stitching, the clock trees, routing, the GDS, the whole sign-off run, coverage and RTL freeze are the next work, followed by the B0 ECO.
