@@ -33,6 +33,7 @@ ci:
 	$(MAKE) -j2 function ci-place
 	$(MAKE) check-floorplan check-floorplan-bad
 	signoff run $(CONFIG) --early $(FLOW_PLACED_ODB) --out build/signoff/early
+	@echo "ci: 5 passed, 0 failed"
 
 # whole sign-off, outside CI
 signoff:

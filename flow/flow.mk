@@ -19,6 +19,7 @@ FLOW_KEY_pins := $(call flow_key,flow/pins.tcl $(FLOW_COMMON),$(FLOW_KEY_floorpl
 FLOW_KEY_pdn := $(call flow_key,flow/pdn.tcl $(FLOW_COMMON),$(FLOW_KEY_pins))
 FLOW_KEY_global := $(call flow_key,flow/global_place.tcl constraints/func.sdc $(FLOW_COMMON),$(FLOW_KEY_pdn))
 FLOW_KEY_place := $(call flow_key,flow/place.tcl constraints/func.sdc $(FLOW_COMMON),$(FLOW_KEY_global))
+FLOW_KEY_cts := $(call flow_key,flow/cts.tcl constraints/func.sdc $(FLOW_COMMON),$(FLOW_KEY_place))
 FLOW_KEY_report := $(call flow_key,flow/report.tcl flow/layout_image.py $(FLOW_COMMON),$(FLOW_KEY_place))
 FLOW_KEY_ci := $(call flow_key,flow/ci_check.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_COMMON),$(FLOW_KEY_global))
 flow_stamp = $(FLOW_STAMPS)/$(1).$(FLOW_KEY_$(1))
@@ -34,6 +35,9 @@ global: $(call flow_stamp,global)
 place: $(call flow_stamp,place)
 ci-place: $(call flow_stamp,ci)
 report: $(call flow_stamp,report)
+
+.PHONY: cts
+cts: $(call flow_stamp,cts)
 
 # run-time copies of the SRAM views
 $(call flow_stamp,views):
@@ -71,6 +75,7 @@ $(eval $(call flow_stage,pdn,pins,pdn))
 $(eval $(call flow_stage,global,pdn,global_place))
 $(eval $(call flow_stage,place,global,place))
 $(eval $(call flow_stage,report,place,report))
+$(eval $(call flow_stage,cts,place,cts))
 
 # checks on the globally placed database, in both modes
 $(call flow_stamp,ci): | $(call flow_stamp,global)
@@ -91,11 +96,12 @@ check-floorplan-bad: place
 	if CHECK_ODB=$(FLOW_PLACED_ODB) CHECK_SETTINGS=tests/cases/floorplan_unmirrored.tcl $(FLOW_OPENROAD) \
 	    scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_unmirrored.log 2>&1; then \
 	    echo "the floorplan check passed unmirrored settings"; exit 1; fi
-	grep '^FAIL setting places u_mesh2 in row north at R0' $(FLOW_LOGS)/check_unmirrored.log
+	grep -q "^FAIL setting places u_mesh2 in row north at R0" $(FLOW_LOGS)/check_unmirrored.log
 	CHECK_ODB=$(FLOW_PLACED_ODB) CHECK_BAD_ODB=$(FLOW_BUILD)/checks/turned.odb $(FLOW_OPENROAD) \
 	    tests/cases/floorplan_turned_macro.tcl > $(FLOW_LOGS)/turned_macro.log 2>&1
 	if CHECK_ODB=$(FLOW_BUILD)/checks/turned.odb CHECK_SETTINGS=flow/settings.tcl $(FLOW_OPENROAD) \
 	    scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_turned.log 2>&1; then \
 	    echo "the floorplan check passed a turned macro"; exit 1; fi
-	grep '^FAIL u_mesh3 is at R0' $(FLOW_LOGS)/check_turned.log
-	grep '^FAIL coord_valid is on the west edge' $(FLOW_LOGS)/check_turned.log
+	grep -q '^FAIL u_mesh3 is at R0' $(FLOW_LOGS)/check_turned.log
+	grep -q '^FAIL coord_valid is on the west edge' $(FLOW_LOGS)/check_turned.log
+	@echo "check-floorplan-bad: both bad cases failed on their own faults, as they must"

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of A0 that decided something. Times are at ss, 1.60 V, 100 C in mode ``func``, with ideal clocks and placement parasitics. Area is the standard-cell area without taps. Overflow is the global-route estimate on met1 to met4. DRC was not run in any of them.
+Every run of A0 that decided something. Times are at ss, 1.60 V, 100 C in mode ``func``, with placement parasitics, and with ideal clocks before the clock tree. Area is the standard-cell area without taps. Overflow is the global-route estimate on met1 to met4. DRC was not run in any of them.
 
 ============ ======== ========== ============ ========== ========= ========= ====== ===========
 Run          RTL      Stage      WNS, ns      TNS, ns    Hold, ns  Overflow  DRC    Area, um2
@@ -9,6 +9,7 @@ Run          RTL      Stage      WNS, ns      TNS, ns    Hold, ns  Overflow  DRC
 a0-place-1   0196683  placement  -1.196       -1135.704  -0.298    not kept  no run 615,238
 a0-place-2   01be9e9  placement  +1.196       0          +0.146    22        no run 596,572
 a0-place-3   73fd01c  placement  +1.012       0          +0.147    7         no run 596,926
+a0-cts-1     73fd01c  clock tree +0.033       0          -0.124    not run   no run not kept
 ============ ======== ========== ============ ========== ========= ========= ====== ===========
 
-The records a0-place-1.rst to a0-place-3.rst give the cause and the fix of each.
+The records a0-place-1.rst to a0-place-3.rst and a0-cts-1.rst give the cause and the fix of each. a0-cts-1 was run by hand on a copy of the a0-place-3 database, not through ``make cts``.
