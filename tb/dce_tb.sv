@@ -1380,7 +1380,7 @@ module dce_tb;
       @(posedge lite_clk);
   endtask
 
-  // run helpers
+  // tasks shared by the runs
 
   task automatic send(int view, int tile_x, int tile_y, int deadline);
     desc_out.push_back(make_descriptor(view, tile_x, tile_y, deadline));
