@@ -107,3 +107,8 @@ max = 56
 [[goal]]
 figure = "bench_workload_coords_per_cycle"
 min = 2.682
+
+# outline, fixed at RTL freeze: 3:2 die at 48% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5645300
