@@ -65,7 +65,8 @@
       "+test=errors",
       "+test=edf",
       "+test=regs",
-      "+test=frames"
+      "+test=frames",
+      "+test=restart"
     ]
   },
   "spec": "doc/spec.rst",

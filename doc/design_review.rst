@@ -100,5 +100,5 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R18
      - View 7 queues tile (0, 0) of a new frame while its own burst is outstanding, and is disabled before that burst ends. The fetch unit holds the frame restart back until the burst ends, but the restart request falls when the queue is emptied, so after the view is enabled again and sent tile (6, 3) it runs on rows of the old frame, or waits for rows that are never fetched. Found by a trial test written for a surviving mutant of an extra draw, after RTL freeze.
      - medium
-     - The Interface now requires the first descriptor of a view that is enabled again to be tile (0, 0). A fetch unit that keeps a pending restart until the burst ends would remove the rule; it is an RTL change after freeze and is not made in A0.
-     - interface rule only; the trial test is not in the bench, since it breaks the new rule; the RTL change is open
+     - Fixed in the RTL after freeze. The fetch unit keeps a restart held back by the view's own burst in a flag of the view until the burst ends, and the view holds no mesh rows while it waits, so no tile of it is picked on rows of the old frame. The Interface rule that a view enabled again starts with tile (0, 0) stays, because a tile (0, 0) discarded before it reaches the head of its queue still starts no frame, as a trial test shows.
+     - bench run test=restart, outside the rule on purpose, with the view enabled again during and after the burst (without the fix the first case fails on rows of the old frame and the second stops at the watchdog)

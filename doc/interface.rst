@@ -183,7 +183,9 @@ Two views have the same deadline key                The lower view number wins
 A view is disabled while its tile runs              The tile completes; its queue is emptied and no later tile of
                                                     the view is chosen until it is enabled again
 A view is enabled again                             Its first descriptor must be tile (0, 0), which starts a new
-                                                    frame; the mesh rows used by any other first tile are undefined
+                                                    frame. A tile (0, 0) discarded with the queue may not have
+                                                    started its frame, so the mesh rows used by any other first
+                                                    tile are undefined
 =================================================== ==================================================================
 
 The resampler must write a refill requested in cycle t only after it has read every coordinate transferred before cycle t (see the integration notes).

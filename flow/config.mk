@@ -27,3 +27,4 @@ export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_keep.tcl

@@ -13,7 +13,7 @@ FLOW_COMMON := flow/load.tcl flow/settings.tcl
 # hash of both.
 flow_key = $(shell (echo $(2); cat $(1)) | sha1sum | cut -c1-16)
 FLOW_KEY_views := $(call flow_key,flow/macro_views.tcl,)
-FLOW_KEY_synth := $(call flow_key,$(FLOW_RTL) flow/config.mk,$(FLOW_KEY_views))
+FLOW_KEY_synth := $(call flow_key,$(FLOW_RTL) flow/config.mk flow/synth_keep.tcl,$(FLOW_KEY_views))
 FLOW_KEY_floorplan := $(call flow_key,flow/floorplan.tcl $(FLOW_COMMON),$(FLOW_KEY_synth))
 FLOW_KEY_pins := $(call flow_key,flow/pins.tcl $(FLOW_COMMON),$(FLOW_KEY_floorplan))
 FLOW_KEY_pdn := $(call flow_key,flow/pdn.tcl $(FLOW_COMMON),$(FLOW_KEY_pins))

@@ -4,7 +4,7 @@ module dce_interp
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
-  input  logic                   stall,
+  input  logic [LANES:0]         stall,
 
   input  logic                   pick_valid,
   input  logic [2:0]             pick_view,
@@ -58,7 +58,6 @@ module dce_interp
   logic                 slot_frame_start;
   logic                 slot_swap;
   logic                 have_previous;
-  logic [2:0]           previous_view;
 
   // tile take
   assign slot_full = taken_parity != started_parity;
@@ -86,14 +85,12 @@ module dce_interp
     if (!rst_n) begin
       taken_parity <= 1'b0;
       have_previous <= 1'b0;
-      previous_view <= '0;
       slot_view <= '0;
       slot_frame_start <= 1'b0;
       slot_swap <= 1'b0;
       fill_busy <= 1'b0;
       fill_row <= 1'b0;
       fill_word <= '0;
-      fill_pair <= 1'b0;
       fill_buffer <= 1'b0;
       ev_tile <= 1'b0;
     end else begin
@@ -101,14 +98,12 @@ module dce_interp
       if (take) begin
         taken_parity <= !taken_parity;
         have_previous <= 1'b1;
-        previous_view <= pick_view;
         slot_view <= pick_view;
         slot_frame_start <= pick_frame_start;
-        slot_swap <= !have_previous || pick_view != previous_view;
+        slot_swap <= !have_previous || pick_view != slot_view;
         fill_busy <= 1'b1;
         fill_row <= 1'b0;
         fill_word <= '0;
-        fill_pair <= pick_view[2];
         fill_buffer <= taken_parity;
       end else if (fill_busy) begin
         if (fill_word == 2'd2) begin
@@ -121,6 +116,8 @@ module dce_interp
       end
     end
   end
+
+  assign fill_pair = slot_view[2];
 
   always_ff @(posedge clk) begin
     if (take) begin
@@ -142,11 +139,14 @@ module dce_interp
     end
   end
 
+  // one address register for all four macros
+  logic [8:0] read_address;
+
   always_ff @(posedge clk) begin
-    for (int m = 0; m < 4; m++) begin
-      mesh_rd_addr[m] <= fill_base[fill_row] + 9'(fill_word);
-    end
+    read_address <= fill_base[fill_row] + 9'(fill_word);
   end
+
+  assign mesh_rd_addr = {4{read_address}};
 
   // read data lands two cycles after the address
   logic                  read_valid [2];
@@ -225,28 +225,28 @@ module dce_interp
     end
   end
 
-  // stage registers, held by the stall
+  // stage registers, held by the control copy of the stall
   logic front_clk;
   logic back_clk;
   logic walk_clk;
 
   dce_clock_gate u_gate_front (
     .clk       (clk),
-    .enable    (!stall || !rst_n),
+    .enable    (!stall[LANES] || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (front_clk)
   );
 
   dce_clock_gate u_gate_back (
     .clk       (clk),
-    .enable    (!stall || !rst_n),
+    .enable    (!stall[LANES] || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (back_clk)
   );
 
   dce_clock_gate u_gate_walk (
     .clk       (clk),
-    .enable    (!stall),
+    .enable    (!stall[LANES]),
     .scan_en   (scan_en),
     .gated_clk (walk_clk)
   );
@@ -384,7 +384,7 @@ module dce_interp
     dce_interp_lane u_lane (
       .clk     (clk),
       .scan_en (scan_en),
-      .stall   (stall),
+      .stall   (stall[l]),
       .window  (tile_window),
       .pixel   (i1_pixel[l][9:0]),
       .active  (i1_mask[l]),

@@ -96,6 +96,8 @@ module dce_interp_lane
     blend_t left_carry;
     blend_t right_sum;
     blend_t right_carry;
+    blend_t left_blend [2];
+    blend_t right_blend [2];
 
     dce_clock_gate u_gate_left (
       .clk       (clk),
@@ -119,13 +121,30 @@ module dce_interp_lane
     );
 
     // I2: vertical blend of both columns
+    // The low three carry bits of the blend are always zero and its top sum bit equals the one below, so neither is
+    // registered.
+    logic [BLEND-2:0] left_sum_q;
+    logic [BLEND-1:3] left_carry_q;
+    logic [BLEND-2:0] right_sum_q;
+    logic [BLEND-1:3] right_carry_q;
+
+    assign {left_blend[1], left_blend[0]} = blend(left_top[16*q +: 16], left_bottom[16*q +: 16], pixel[9:6]);
+    assign {right_blend[1], right_blend[0]} = blend(right_top[16*q +: 16], right_bottom[16*q +: 16], pixel[9:6]);
+
     always_ff @(posedge left_clk) begin
-      {left_carry, left_sum} <= blend(left_top[16*q +: 16], left_bottom[16*q +: 16], pixel[9:6]);
+      left_sum_q <= left_blend[0][BLEND-2:0];
+      left_carry_q <= left_blend[1][BLEND-1:3];
     end
 
     always_ff @(posedge right_clk) begin
-      {right_carry, right_sum} <= blend(right_top[16*q +: 16], right_bottom[16*q +: 16], pixel[9:6]);
+      right_sum_q <= right_blend[0][BLEND-2:0];
+      right_carry_q <= right_blend[1][BLEND-1:3];
     end
+
+    assign left_sum = {left_sum_q[BLEND-2], left_sum_q};
+    assign left_carry = {left_carry_q, 3'b000};
+    assign right_sum = {right_sum_q[BLEND-2], right_sum_q};
+    assign right_carry = {right_carry_q, 3'b000};
 
     // I3: horizontal blend plus the rounding constant
     blend_t left;
@@ -153,19 +172,20 @@ module dce_interp_lane
       {total_carry, total_sum} = compress(level2[0], level2[1], level1[3]);
     end
 
-    word_t final_sum;
-    word_t final_carry;
+    // the low three carry bits are zero, so the low sum bits never reach bit 8 and are not kept
+    logic [WIDTH-1:3] final_sum;
+    logic [WIDTH-1:3] final_carry;
 
     always_ff @(posedge sum_clk) begin
-      final_sum <= total_sum;
-      final_carry <= total_carry;
+      final_sum <= total_sum[WIDTH-1:3];
+      final_carry <= total_carry[WIDTH-1:3];
     end
 
     // I4: resolve, divide by 256, clamp
     word_t       rounded;
     logic [15:0] value;
 
-    assign rounded = final_sum + final_carry;
+    assign rounded = {final_sum + final_carry, 3'b000};
     assign value = rounded[WIDTH-1:8];
 
     always_comb begin

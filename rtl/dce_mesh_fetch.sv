@@ -67,10 +67,11 @@ module dce_mesh_fetch
   logic [VIEWS-1:0]      fetch_ready;
   logic [VIEWS-1:0]      restart_wait;
   logic [VIEWS-1:0]      restart_now;
+  logic [VIEWS-1:0]      restart_held;
 
   always_comb begin
     for (int v = 0; v < VIEWS; v++) begin
-      restart_wait[v] = restart[v] && !win_fresh[v];
+      restart_wait[v] = (restart[v] || restart_held[v]) && !win_fresh[v];
       restart_now[v] = restart_wait[v] && !(busy && busy_view == 3'(v));
       fetch_wanted[v] = enabled[v] && issued[v] < 6'(MESH_ROWS) && 7'(issued[v]) < 7'(need_row[v]) + 7'd3;
     end
@@ -84,6 +85,17 @@ module dce_mesh_fetch
       fetch_ok <= '0;
     end else begin
       fetch_ok <= fetch_wanted;
+    end
+  end
+
+  // A restart held back by the view's own burst is kept here until the
+  // burst ends, because the request falls when the view is disabled and
+  // its queue emptied.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_held <= '0;
+    end else begin
+      restart_held <= restart_wait & ~restart_now;
     end
   end
 
@@ -167,12 +179,16 @@ module dce_mesh_fetch
         end
       end
 
-      // a restart waits for the view's burst, so it never meets the updates above
+      // A view waiting for its restart holds no rows, even while its burst
+      // ends, so a tile sent after the view is enabled again is not picked
+      // on rows of the old frame. The row count is reset after the burst.
       for (int v = 0; v < VIEWS; v++) begin
-        if (restart_now[v]) begin
-          issued[v] <= 6'd0;
+        if (restart_wait[v]) begin
           held_lo[v] <= 6'd0;
           held_hi[v] <= 6'd0;
+        end
+        if (restart_now[v]) begin
+          issued[v] <= 6'd0;
           win_fresh[v] <= 1'b1;
         end
         if (take && pick_view == 3'(v)) begin

@@ -14,7 +14,7 @@ module dce_tags
   input  logic [LANES-1:0]      grp_mask,
   input  logic [LANES*16-1:0]   grp_x,
   input  logic [LANES*16-1:0]   grp_y,
-  output logic                  stall,
+  output logic [LANES:0]        stall,
 
   output logic                  push,
   output logic [2:0]            push_view,
@@ -52,24 +52,29 @@ module dce_tags
   localparam int PLRU_ROWS = SETS;
 
   // L1: source block, one-hot row select and pairwise flags of each lane
+  localparam int PAIRS = LANES * (LANES - 1) / 2;
+
   logic [LANES-1:0][7:0]       l1_bx;
   logic [LANES-1:0][7:0]       l1_by;
   logic [LANES-1:0][4:0]       l1_row;
   logic [LANES-1:0][ROWS-1:0]  l1_row_sel;
-  logic [LANES-1:0][LANES-1:0] l1_same_block;
-  logic [LANES-1:0][LANES-1:0] l1_same_set;
+  logic [PAIRS-1:0]            l1_pair_block;
+  logic [PAIRS-1:0]            l1_pair_set;
 
   always_comb begin
+    int p;
     for (int l = 0; l < LANES; l++) begin
       l1_bx[l] = grp_x[16*l+7 +: 8];
       l1_by[l] = grp_y[16*l+7 +: 8];
       l1_row[l] = {l1_by[l][0], l1_bx[l][0], l1_by[l][1], l1_bx[l][2:1]};
       l1_row_sel[l] = ROWS'(1) << l1_row[l];
     end
+    p = 0;
     for (int l = 0; l < LANES; l++) begin
-      for (int m = 0; m < LANES; m++) begin
-        l1_same_block[l][m] = (l1_bx[l] == l1_bx[m]) && (l1_by[l] == l1_by[m]);
-        l1_same_set[l][m] = (l1_row[l] == l1_row[m]);
+      for (int m = l + 1; m < LANES; m++) begin
+        l1_pair_block[p] = (l1_bx[l] == l1_bx[m]) && (l1_by[l] == l1_by[m]);
+        l1_pair_set[p] = (l1_row[l] == l1_row[m]);
+        p++;
       end
     end
   end
@@ -80,12 +85,15 @@ module dce_tags
   logic                        l2_first;
   logic                        swap_wait;
   logic                        clear_wait;
+  logic                        l2_stall;
   logic [2:0]                  l2_view;
   logic                        l2_last;
   logic                        l2_frame_start;
   logic [LANES-1:0][15:0]      l2_x;
   logic [LANES-1:0][15:0]      l2_y;
-  logic [LANES-1:0][ROWS-1:0]  l2_row_sel;
+  logic [LANES-1:0][WAYS-1:0][ROWS-1:0] l2_row_sel;
+  logic [PAIRS-1:0]            l2_pair_block;
+  logic [PAIRS-1:0]            l2_pair_set;
   logic [LANES-1:0][LANES-1:0] l2_same_block;
   logic [LANES-1:0][LANES-1:0] l2_same_set;
 
@@ -95,19 +103,21 @@ module dce_tags
   for (genvar l = 0; l < LANES; l++) begin : g_lane_stage
     dce_clock_gate u_gate (
       .clk       (clk),
-      .enable    (~stall),
+      .enable    (~l2_stall),
       .scan_en   (scan_en),
       .gated_clk (lane_clk[l])
     );
 
+    // One copy of the row select for each way, each driving one way's tag read. The copies are marked keep
+    // because synthesis would merge equal flip-flops back into one.
     logic [15:0] x;
     logic [15:0] y;
-    logic [ROWS-1:0] row_sel;
+    (* keep *) logic [WAYS-1:0][ROWS-1:0] row_sel;
 
     always_ff @(posedge lane_clk[l]) begin
       x <= grp_x[16*l +: 16];
       y <= grp_y[16*l +: 16];
-      row_sel <= l1_row_sel[l];
+      row_sel <= {WAYS{l1_row_sel[l]}};
     end
 
     assign l2_x[l] = x;
@@ -117,7 +127,7 @@ module dce_tags
 
   dce_clock_gate u_flags_gate (
     .clk       (clk),
-    .enable    (~stall),
+    .enable    (~l2_stall),
     .scan_en   (scan_en),
     .gated_clk (flags_clk)
   );
@@ -126,8 +136,27 @@ module dce_tags
     l2_view <= grp_view;
     l2_last <= grp_last;
     l2_frame_start <= grp_frame_start;
-    l2_same_block <= l1_same_block;
-    l2_same_set <= l1_same_set;
+    l2_pair_block <= l1_pair_block;
+    l2_pair_set <= l1_pair_set;
+  end
+
+  // every lane is on its own block and set, and a pair is registered once
+  always_comb begin
+    int p;
+    p = 0;
+    l2_same_block = '0;
+    l2_same_set = '0;
+    for (int l = 0; l < LANES; l++) begin
+      l2_same_block[l][l] = 1'b1;
+      l2_same_set[l][l] = 1'b1;
+      for (int m = l + 1; m < LANES; m++) begin
+        l2_same_block[l][m] = l2_pair_block[p];
+        l2_same_block[m][l] = l2_pair_block[p];
+        l2_same_set[l][m] = l2_pair_set[p];
+        l2_same_set[m][l] = l2_pair_set[p];
+        p++;
+      end
+    end
   end
 
   // tag array, one row per bank and set
@@ -138,7 +167,7 @@ module dce_tags
   logic [LINES-1:0]                         busy_q;
 
   // lookup: AND-OR read of each lane's row, then compare
-  logic [LANES-1:0][ROWS-1:0]               row_sel;
+  logic [LANES-1:0][WAYS-1:0][ROWS-1:0]     row_sel;
   logic [LANES-1:0][4:0]                    lane_row;
   logic [LANES-1:0][TAG_BITS-1:0]           lane_tag;
   logic [LANES-1:0][WAYS-1:0]               read_valid;
@@ -155,8 +184,10 @@ module dce_tags
       read_valid[l] = '0;
       read_tag[l] = '0;
       for (int k = 0; k < ROWS; k++) begin
-        read_valid[l] = read_valid[l] | (valid_q[k] & {WAYS{row_sel[l][k]}});
-        read_tag[l] = read_tag[l] | (tag_q[k] & {WAYS*TAG_BITS{row_sel[l][k]}});
+        for (int w = 0; w < WAYS; w++) begin
+          read_valid[l][w] = read_valid[l][w] | (valid_q[k][w] & row_sel[l][w][k]);
+          read_tag[l][w] = read_tag[l][w] | (tag_q[k][w] & {TAG_BITS{row_sel[l][w][k]}});
+        end
       end
       for (int w = 0; w < WAYS; w++) begin
         hit_way[l][w] = l2_mask[l] && read_valid[l][w] && (read_tag[l][w] == lane_tag[l]);
@@ -270,7 +301,52 @@ module dce_tags
   assign clear_cycle = l2_valid && !swap_wait && clear_wait;
   assign all_lines = !(|need);
   assign leave = lookup && out_space && all_lines;
-  assign stall = l2_valid && (swap_wait || clear_wait || !out_space || !all_lines);
+
+  // stall copies: this stage, each interpolator lane, the interpolator control
+  // Each copy has its own valid and wait flip-flops and drives only the clock gates of its group. They are marked
+  // keep and written in separate blocks, because synthesis merges equal flip-flops and equal bits of one register.
+  localparam int COPIES = LANES + 2;
+
+  logic [COPIES-1:0] valid_copy;
+  logic [COPIES-1:0] swap_wait_copy;
+  logic [COPIES-1:0] clear_wait_copy;
+  logic [COPIES-1:0] stall_copy;
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    (* keep *) logic valid;
+    (* keep *) logic swap_wait;
+    (* keep *) logic clear_wait;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+        swap_wait <= 1'b0;
+        clear_wait <= 1'b0;
+      end else if (!l2_stall) begin
+        valid <= grp_valid;
+        swap_wait <= grp_valid && grp_first && grp_swap;
+        clear_wait <= grp_valid && grp_first && grp_frame_start;
+      end else begin
+        if (swap_done) begin
+          swap_wait <= 1'b0;
+        end
+        if (clear_cycle) begin
+          clear_wait <= 1'b0;
+        end
+      end
+    end
+
+    assign valid_copy[c] = valid;
+    assign swap_wait_copy[c] = swap_wait;
+    assign clear_wait_copy[c] = clear_wait;
+    assign stall_copy[c] = valid && (swap_wait || clear_wait || !out_space || !all_lines);
+  end
+
+  assign l2_valid = valid_copy[0];
+  assign swap_wait = swap_wait_copy[0];
+  assign clear_wait = clear_wait_copy[0];
+  assign l2_stall = stall_copy[0];
+  assign stall = stall_copy[COPIES-1:1];
 
   // request for the lowest lane still without a line
   logic [ROWS-1:0]  next_row_sel;
@@ -285,7 +361,9 @@ module dce_tags
     for (int l = 0; l < LANES; l++) begin
       lane_wait[l] = '0;
       for (int k = 0; k < ROWS; k++) begin
-        lane_wait[l] = lane_wait[l] | (wait_mask[k*WAYS +: WAYS] & {WAYS{row_sel[l][k]}});
+        for (int w = 0; w < WAYS; w++) begin
+          lane_wait[l][w] = lane_wait[l][w] | (wait_mask[k*WAYS+w] & row_sel[l][w][k]);
+        end
       end
     end
   end
@@ -296,7 +374,7 @@ module dce_tags
     next_hit = '0;
     next_wait = '0;
     for (int l = 0; l < LANES; l++) begin
-      next_row_sel = next_row_sel | (row_sel[l] & {ROWS{first_need[l]}});
+      next_row_sel = next_row_sel | (row_sel[l][0] & {ROWS{first_need[l]}});
       next_block = next_block | ({l2_y[l][14:7], l2_x[l][14:7]} & {16{first_need[l]}});
       next_hit = next_hit | (group_hit[l] & {WAYS{first_need[l]}});
       next_wait = next_wait | (lane_wait[l] & {WAYS{first_need[l]}});
@@ -387,24 +465,12 @@ module dce_tags
   // L2 control, reloaded when the stall is low
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      l2_valid <= 1'b0;
       l2_mask <= '0;
       l2_first <= 1'b0;
-      swap_wait <= 1'b0;
-      clear_wait <= 1'b0;
-    end else if (!stall) begin
-      l2_valid <= grp_valid;
+    end else if (!l2_stall) begin
       l2_mask <= grp_valid ? grp_mask : '0;
       l2_first <= grp_first;
-      swap_wait <= grp_valid && grp_first && grp_swap;
-      clear_wait <= grp_valid && grp_first && grp_frame_start;
     end else begin
-      if (swap_done) begin
-        swap_wait <= 1'b0;
-      end
-      if (clear_cycle) begin
-        clear_wait <= 1'b0;
-      end
       if (piece) begin
         l2_mask <= l2_mask & ~piece_mask;
         l2_first <= 1'b0;

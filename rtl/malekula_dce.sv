@@ -174,7 +174,7 @@ module malekula_dce
   logic [63:0] snap_rd_data;
 
   // interpolator to tag unit
-  logic                  stall;
+  logic [LANES:0]        stall;
   logic                  grp_valid;
   logic [2:0]            grp_view;
   logic                  grp_first;

@@ -2371,6 +2371,73 @@ module dce_tb;
       fail($sformatf("view 6 ran %0d tiles, expected 17", view_tiles[6]));
   endtask
 
+  // a frame start held back by the view's own burst, kept through a disable of the view
+
+  task automatic hold_next_burst(int view);
+    axi_latency_min = 1500;
+    axi_latency_max = 1500;
+    while (bursts.size() == 0 || bursts[$].view != view)
+      @(posedge clk);
+    axi_latency_min = 1;
+    axi_latency_max = 6;
+  endtask
+
+  function automatic bit burst_out(int view, int row, int version);
+    return bursts.size() > 0 && bursts[0].view == view && bursts[0].row == row && bursts[0].version == version;
+  endfunction
+
+  task automatic run_restart();
+    watchdog_cycles = 20000;
+    place_fold(7, 896, 56, 8);
+    version_shift = 5;
+    start_up(8'h80);
+    send(7, 0, 0, 10);
+    send(7, 0, 2, 11);
+    wait_sent();
+    wait_idle();
+
+    // enabled again while the burst of row 5 is still out, with rows 3 and 4 of the old frame held
+    send(7, 0, 3, 12);
+    hold_next_burst(7);
+    wait_view_tile(7, 3);
+    send(7, 0, 0, 13);
+    wait_sent();
+    wait_cycles(10);
+    if (!burst_out(7, 5, 0))
+      fail("bench: the burst of row 5 ended before the disable");
+    set_enable(8'h00);
+    queue_model[7].delete();
+    set_enable(8'h80);
+    send(7, 6, 3, 14);
+    wait_sent();
+    if (!burst_out(7, 5, 0))
+      fail("bench: the burst of row 5 ended before tile (6,3) was sent");
+    final_checks("restart, enabled during the burst");
+
+    // enabled again after the burst of row 6 ends, with row 3 of the old frame no longer held
+    send(7, 7, 4, 15);
+    hold_next_burst(7);
+    wait_view_tile(7, 5);
+    send(7, 0, 0, 16);
+    wait_sent();
+    wait_cycles(10);
+    if (!burst_out(7, 6, 1))
+      fail("bench: the burst of row 6 ended before the disable");
+    set_enable(8'h00);
+    queue_model[7].delete();
+    while (bursts.size() > 0)
+      @(posedge clk);
+    wait_cycles(20);
+    set_enable(8'h80);
+    send(7, 6, 3, 17);
+    wait_sent();
+    final_checks("restart, enabled after the burst");
+
+    if (view_tiles[7] != 6 || mesh_version[7] != 2)
+      fail($sformatf("view 7 ran %0d tiles on mesh version %0d, expected 6 tiles and version 2", view_tiles[7],
+                     mesh_version[7]));
+  endtask
+
   // run selection
 
   initial begin
@@ -2497,6 +2564,7 @@ module dce_tb;
       "edf": run_edf();
       "regs": run_regs();
       "frames": run_frames();
+      "restart": run_restart();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 
