@@ -112,6 +112,7 @@ module dce_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW = 2;
   localparam int READY_SKID = 3;
+  localparam int READY_TAIL = 4;
 
   // refill latency rules
   localparam int LATENCY_FIXED = 0;
@@ -631,6 +632,9 @@ module dce_tb;
   longint last_transfer;
   bit last_refills_in_flight;
   bit hold_valid;
+  bit tail_hold;
+  bit tail_watch;
+  longint tail_release;
   bit waiting_group;
   logic [6:0] waiting_line [LANES];
   int skid_witness;
@@ -836,6 +840,8 @@ module dce_tb;
     end
     hold_valid = coord_valid && !coord_ready;
     waiting_group = hold_valid;
+    if (tail_watch && coord_valid && coord_ready && tail_release < 0)
+      tail_release = now;
     for (int l = 0; l < LANES; l++)
       waiting_line[l] = coord_line[7*l +: 7];
     held_view = coord_view;
@@ -863,6 +869,8 @@ module dce_tb;
         return 1'b0;
       READY_SKID:
         return skid_window() ? (now % 12 == 0) : 1'b1;
+      READY_TAIL:
+        return !(tail_hold && in_tile && group_index >= GROUPS - 2);
       default:
         return 1'b1;
     endcase
@@ -1054,6 +1062,8 @@ module dce_tb;
     swaps_since_reset = 0;
     last_view = -1;
     hold_valid = 1'b0;
+    tail_hold = 1'b0;
+    tail_watch = 1'b0;
     ar_hold = 1'b0;
     edf_strict = 1'b0;
     edf_arm = 1'b0;
@@ -1761,10 +1771,10 @@ module dce_tb;
     final_checks("random");
   endtask
 
-  // a victim named by a waiting group, and four lanes on four blocks of one set
+  // a victim named by a waiting group, four lanes on four blocks of one set, and an empty L2 behind a full skid buffer
 
   task automatic run_sets();
-    watchdog_cycles = 20000;
+    watchdog_cycles = 30000;
     warp_kind[2] = WARP_ROWS;
     warp_x0[2] = 16 * 98;
     warp_xx[2] = 16 * 306;
@@ -1799,6 +1809,50 @@ module dce_tb;
     send(3, 0, 0, 40);
     wait_sent();
     final_checks("sets");
+
+    // L2 empty behind a full skid buffer, once within a view and once across a swap
+    place_fold(4, 512, 16, 8);
+    place_fold(5, 640, 48, 8);
+    set_enable(8'h3C);
+    send(5, 0, 0, 50);
+    wait_sent();
+    wait_idle();
+    ready_mode = READY_TAIL;
+    hold_tail(4, 0, 4, 1);
+    hold_tail(4, 2, 5, 1);
+    ready_mode = READY_HIGH;
+    final_checks("empty L2 behind a full skid buffer");
+  endtask
+
+  // The port holds the last two groups of tile_a, so out_space stays low while tile_b is taken and walked into an
+  // empty L2. Every lane must start tile_b together, and once ready rises the held groups and tile_b, which hits
+  // throughout, leave in consecutive cycles.
+  task automatic hold_tail(int view_a, int tile_a, int view_b, int tile_b);
+    int tiles;
+    tiles = tiles_since_reset;
+    tail_hold = 1'b1;
+    send(view_a, tile_a, 0, 60);
+    wait_sent();
+    while (!(tiles_since_reset == tiles + 1 && in_tile && group_index == GROUPS - 2))
+      @(posedge clk);
+    wait_cycles(20);
+    send(view_b, tile_b, 0, 61);
+    wait_sent();
+    wait_cycles(400);
+    if (tiles_since_reset != tiles + 1 || group_index != GROUPS - 2 || !coord_valid)
+      fail("bench: the port did not hold the last two groups of the first tile");
+    tail_release = -1;
+    tail_watch = 1'b1;
+    tail_hold = 1'b0;
+    while (tiles_since_reset < tiles + 2 || in_tile)
+      @(posedge clk);
+    tail_watch = 1'b0;
+    if (tile_allocations != 0)
+      fail($sformatf("bench: tile (%0d,0) of view %0d missed %0d times after the bubble", tile_b, view_b,
+                     tile_allocations));
+    else if (last_transfer - tail_release + 1 != GROUPS + 2)
+      fail($sformatf("%0d groups left in %0d cycles after coord_ready rose behind a bubble in L2", GROUPS + 2,
+                     last_transfer - tail_release + 1));
   endtask
 
   // first restores after reset, then rst_n with eight refills and a burst outstanding
