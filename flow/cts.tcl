@@ -22,18 +22,37 @@ foreach inst [$block getInsts] {
     }
 }
 
-# clock trees
-repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels -apply_ndr none -repair_clock_nets
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_cts
+# SRAM input buffers
+# Nets into the macro inputs ran long on met4 up to the pins and broke the antenna ratio after three rounds of diodes.
+# A buffer beside each input pin keeps the net at the pin short, and the long wire ends on the buffer's input.
+set pin_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set pin_buffers 0
+foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || [regexp {^clk} $name] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set stem [string map {/ _ [ _ ] _} [$inst getName]_$name]
+        set buffer [odb::dbInst_create $block $pin_master ${stem}_pin]
+        set pin_net [odb::dbNet_create $block ${stem}_pin]
+        $iterm disconnect
+        $iterm connect $pin_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $pin_net
+        lassign [$iterm getAvgXY] found x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr pin_buffers
+    }
+}
+puts "$pin_buffers SRAM input buffers"
 
-# gated branches
-# The tree builder clusters only the sinks of the root nets. Below a clock gate it builds two levels with wires of
-# about 500 um to the registers, whose clock pins then see slow edges. Each gate's branch is rebuilt in two levels:
-# the gate drives a clkbuf_16 at the centre of its registers, which drives a clkbuf_8 at the centre of every cluster.
+# clock gate clones
+# The stall reaches the gate enables late in the cycle, and a gate's clock arrives ahead of its registers' by the
+# branch below it, which the enable path loses. Each gate is therefore cloned for every cluster of its registers and
+# placed at the cluster's centre, so that it drives them directly over a short wire and the tree builder balances the
+# gates' clock pins as its sinks.
 proc clock_buffer {inst} {
     return [regexp {__clk(buf|inv)_} [[$inst getMaster] getName]]
 }
@@ -63,23 +82,34 @@ proc branch_sinks {net} {
     return [list $sinks $buffers]
 }
 
-set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
-set trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set cluster_span [dbu $gated_cluster_span]
+# recursive halving along the longer side, until a cluster is small and short enough
+proc split_cluster {members size span} {
+    set xs [lmap member $members {lindex $member 0}]
+    set ys [lmap member $members {lindex $member 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $members] <= $size && $width + $height <= $span} {
+        return [list $members]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set members [lsort -integer -index $axis $members]
+    set half [expr {[llength $members] / 2}]
+    return [concat [split_cluster [lrange $members 0 [expr {$half - 1}]] $size $span] \
+        [split_cluster [lrange $members $half end] $size $span]]
+}
+
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
         lappend gates $inst
     }
 }
-set leaves 0
-set gated_pins [dict create]
+set gate_span [dbu $gate_cluster_span]
+set clones 0
+set sizes {}
 foreach gate $gates {
     set output_net [[$gate findITerm GCLK] getNet]
     lassign [branch_sinks $output_net] sinks buffers
-    foreach sink $sinks {
-        $sink disconnect
-    }
     foreach buffer $buffers {
         foreach iterm [$buffer getITerms] {
             set net [$iterm getNet]
@@ -89,86 +119,57 @@ foreach gate $gates {
         }
         odb::dbInst_destroy $buffer
     }
-
-    # clusters by grid square, split where a square holds too many
-    set squares [dict create]
+    set members {}
     foreach sink $sinks {
         lassign [$sink getAvgXY] found x y
-        dict lappend squares "[expr {$x / $cluster_span}] [expr {$y / $cluster_span}]" [list $x $y $sink]
+        lappend members [list $x $y $sink]
     }
-    set clusters {}
-    dict for {square members} $squares {
-        set members [lsort -integer -index 0 $members]
-        for {set first 0} {$first < [llength $members]} {incr first $gated_cluster_size} {
-            lappend clusters [lrange $members $first [expr {$first + $gated_cluster_size - 1}]]
-        }
-    }
+    if {![llength $members]} continue
+    set clusters [split_cluster $members $gate_cluster_size $gate_span]
 
-    # a trunk buffer at the centre of the clusters drives the long wire, so the gate itself sees a short one
-    set centre_x 0
-    set centre_y 0
-    foreach sink $sinks {
-        lassign [$sink getAvgXY] found x y
-        incr centre_x $x
-        incr centre_y $y
-    }
     set stem [string map {\\ "" / _ . _ [ _ ] _ $ _} [$gate getName]]
-    set trunk [odb::dbInst_create $block $trunk_master ${stem}_trunk]
-    set trunk_net [odb::dbNet_create $block ${stem}_trunk_clock]
-    $trunk_net setSigType CLOCK
-    [$trunk findITerm A] connect $output_net
-    [$trunk findITerm X] connect $trunk_net
-    if {[llength $sinks]} {
-        $trunk setLocation [expr {$centre_x / [llength $sinks]}] [expr {$centre_y / [llength $sinks]}]
-    } else {
-        $trunk setLocation {*}[$gate getLocation]
-    }
-    $trunk setPlacementStatus PLACED
-
     set index 0
     foreach cluster $clusters {
+        if {$index == 0} {
+            set clone $gate
+            set net $output_net
+        } else {
+            set clone [odb::dbInst_create $block [$gate getMaster] ${stem}_clone_$index]
+            foreach pin {CLK GATE SCE} {
+                [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block ${stem}_clone_${index}_clock]
+            $net setSigType CLOCK
+            [$clone findITerm GCLK] connect $net
+            incr clones
+        }
         set x 0
         set y 0
         foreach member $cluster {
             incr x [lindex $member 0]
             incr y [lindex $member 1]
+            if {$index > 0} {
+                [lindex $member 2] disconnect
+                [lindex $member 2] connect $net
+            }
         }
-        set x [expr {$x / [llength $cluster]}]
-        set y [expr {$y / [llength $cluster]}]
-        set name ${stem}_leaf_[incr index]
-        set leaf [odb::dbInst_create $block $leaf_master $name]
-        set leaf_net [odb::dbNet_create $block ${name}_clock]
-        $leaf_net setSigType CLOCK
-        [$leaf findITerm A] connect $trunk_net
-        [$leaf findITerm X] connect $leaf_net
-        foreach member $cluster {
-            [lindex $member 2] connect $leaf_net
-        }
-        $leaf setLocation $x $y
-        $leaf setPlacementStatus PLACED
-        incr leaves
-    }
-    foreach sink $sinks {
-        dict lappend gated_pins [$gate getName] [[$sink getInst] getName]/[[$sink getMTerm] getName]
+        $clone setLocation [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]
+        $clone setPlacementStatus PLACED
+        lappend sizes [llength $cluster]
+        incr index
     }
 }
 detailed_placement
+puts "[llength $gates] clock gates, $clones clones, [llength $sizes] clusters, largest [tcl::mathfunc::max {*}$sizes]"
+
+# clock trees
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels -apply_ndr none -repair_clock_nets
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-puts "[llength $gates] gated branches rebuilt with $leaves leaf buffers"
+report_cts
 
-# gated branch balance
-# Nearly every register is behind a clock gate. Each branch's mean register arrival is brought near the mean of all
-# registers of its clock as it stood after the rebuild. An early gate gets a clkbuf_4 in front of its clock pin, a
-# late one takes its clock pin one level up the tree where that does not make it early.
-proc mean_of {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
-    }
-    return [expr {$total / max(1, [llength $pins])}]
-}
-
-set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
 proc mean_arrival {clock} {
     set total 0.0
     set count 0
@@ -179,58 +180,6 @@ proc mean_arrival {clock} {
     }
     return [expr {$total / $count}]
 }
-
-set targets [dict create clk [mean_arrival clk] lite_clk [mean_arrival lite_clk]]
-for {set round 0} {$round < 6} {incr round} {
-    set changed 0
-    dict for {name pins} $gated_pins {
-        set gate [$block findInst $name]
-        set clock_pin [get_pins $name/CLK]
-        set clock [get_full_name [lindex [get_property $clock_pin clocks] 0]]
-        set gap [expr {[mean_of $pins] - [dict get $targets $clock]}]
-        set clock_iterm [$gate findITerm CLK]
-        set net [$clock_iterm getNet]
-        if {$gap < -$gated_balance} {
-            set stem [string map {\\ "" / _ . _ [ _ ] _ $ _} $name]_delay_$round
-            set buffer [odb::dbInst_create $block $delay_master $stem]
-            set delayed [odb::dbNet_create $block ${stem}_clock]
-            $delayed setSigType CLOCK
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm X] connect $delayed
-            $clock_iterm disconnect
-            $clock_iterm connect $delayed
-            $buffer setLocation {*}[$gate getLocation]
-            $buffer setPlacementStatus PLACED
-            incr changed
-        } elseif {$gap > $gated_balance} {
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                }
-            }
-            if {$driver eq "" || ![clock_buffer $driver]} continue
-            set step [expr {[get_property $clock_pin arrival_max_rise] - \
-                [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
-            if {$gap - $step < -$gated_balance} continue
-            $clock_iterm disconnect
-            $clock_iterm connect [[$driver findITerm A] getNet]
-            incr changed
-        }
-    }
-    estimate_parasitics -placement
-    puts "gated branches, round $round: $changed changed"
-    if {!$changed} break
-}
-set worst 0.0
-dict for {name pins} $gated_pins {
-    set clock [get_full_name [lindex [get_property [get_pins $name/CLK] clocks] 0]]
-    set gap [expr {[mean_of $pins] - [dict get $targets $clock]}]
-    if {abs($gap) > abs($worst)} {
-        set worst $gap
-    }
-}
-puts [format "gated branches end within %.3f ns of their clock's mean" $worst]
 
 # tree nets, each with its driver, the net above it and whether a clock gate lies between it and its root
 proc trace_tree {root} {
@@ -293,12 +242,14 @@ proc driver_location {tree net_name} {
 
 # A new buffer drives each SRAM clock pin from the nearest ungated net of the register tree whose driver switches at
 # least the buffer's delay and a guard band before the macro's earliest capture register. The buffer is placed by the
-# tree net's driver, so the long wire to the macro hangs on the new buffer, not on the tree.
+# tree net's driver, so the long wire to the macro hangs on the new buffer, not on the tree, and a second buffer beside
+# the pin gives the pin a sharp edge.
 set tree [trace_tree clk]
 set ungated [dict filter $tree script {name entry} {expr {![lindex $entry 2]}}]
 puts "[dict size $tree] nets in the clk tree, [dict size $ungated] of them ungated"
 set drive_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set drive_delay 0.3
+set pin_clock_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set drive_delay 0.5
 set hung {}
 foreach inst $macros {
     set earliest Inf
@@ -330,9 +281,16 @@ foreach inst $macros {
         set buffer [odb::dbInst_create $block $drive_master $name]
         [$buffer findITerm A] connect [$block findNet $chosen]
         [$buffer findITerm X] connect $net
-        $iterm connect $net
         $buffer setLocation {*}[driver_location $tree $chosen]
         $buffer setPlacementStatus PLACED
+        set pin_buffer [odb::dbInst_create $block $pin_clock_master ${name}_pin]
+        set pin_net [odb::dbNet_create $block ${name}_pin_clock]
+        $pin_net setSigType CLOCK
+        [$pin_buffer findITerm A] connect $net
+        [$pin_buffer findITerm X] connect $pin_net
+        $iterm connect $pin_net
+        $pin_buffer setLocation $x $y
+        $pin_buffer setPlacementStatus PLACED
         lappend hung [list $inst $pin $earliest $buffer]
         puts [format "%s/%s driven from %s, %.0f um away, capture registers from %.3f ns" \
             [$inst getName] $pin $chosen [um $nearest] $earliest]
@@ -429,9 +387,9 @@ proc port_gaps {pins} {
     return $gaps
 }
 
-# A late register behind a clock gate moves with the gate, whose clock pin goes one level up the tree. A register is
-# never moved on its own, since the upper nets are long and its pin would slow every other sink's edge. An early
-# clock gate on a port path gets a clock buffer in front of its clock pin, one a round.
+# A port register moves with the clock gate that drives it, which holds at most a cluster of registers. A late one's
+# gate takes its clock pin one level up the tree, an early one's gets a clock buffer in front of its clock pin. A
+# register is never moved on its own, since the upper nets are long and its pin would slow every other sink's edge.
 # earliest register clock pin behind a net, through buffers
 proc branch_earliest {net} {
     set earliest Inf
@@ -460,64 +418,77 @@ proc branch_earliest {net} {
 
 set trees [dict merge [trace_tree clk] [trace_tree lite_clk]]
 set pad_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
-set port_pins [port_clock_pins]
+set port_pins {}
+foreach name [port_clock_pins] {
+    if {![string match *sdlclkp* [[[[sta::sta_to_db_pin [get_pins $name]] getInst] getMaster] getName]]} {
+        lappend port_pins $name
+    }
+}
 for {set round 0} {$round < 2} {incr round} {
     set moved 0
-    set lifted {}
+    set acted {}
     dict for {name gap} [port_gaps $port_pins] {
         if {abs($gap) <= $port_clock_window} continue
-        set pin [get_pins $name]
-        set iterm [sta::sta_to_db_pin $pin]
-        set net [$iterm getNet]
-        if {$gap > 0} {
-            set gate ""
-            set walk [$net getName]
-            while {[dict exists $trees $walk]} {
-                lassign [dict get $trees $walk] driver above
-                if {$driver eq ""} break
-                set driver_inst [$block findInst [file dirname $driver]]
-                if {$driver_inst eq "NULL"} break
-                if {[string match *sdlclkp* [[$driver_inst getMaster] getName]]} {
-                    set gate $driver_inst
-                    break
-                }
-                set walk $above
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        set gate ""
+        set walk [[$iterm getNet] getName]
+        while {[dict exists $trees $walk]} {
+            lassign [dict get $trees $walk] driver above
+            if {$driver eq ""} break
+            set driver_inst [$block findInst [file dirname $driver]]
+            if {$driver_inst eq "NULL"} break
+            if {[string match *sdlclkp* [[$driver_inst getMaster] getName]]} {
+                set gate $driver_inst
+                break
             }
-            if {$gate eq "" || [dict exists $lifted [$gate getName]]} continue
-            set gate_clock [$gate findITerm CLK]
-            set gate_net [[$gate_clock getNet] getName]
-            if {![dict exists $trees $gate_net]} continue
-            lassign [dict get $trees $gate_net] above_driver above
+            set walk $above
+        }
+        set input CLK
+        set output GCLK
+        if {$gate eq ""} {
+            # ungated registers move with the leaf buffer that drives them
+            set net_name [[$iterm getNet] getName]
+            if {![dict exists $trees $net_name]} continue
+            set driver [lindex [dict get $trees $net_name] 0]
+            if {$driver eq ""} continue
+            set gate [$block findInst [file dirname $driver]]
+            if {$gate eq "NULL" || ![clock_buffer $gate]} continue
+            set input A
+            set output X
+        }
+        if {[dict exists $acted [$gate getName]]} continue
+        set gate_clock [$gate findITerm $input]
+        set gate_net [$gate_clock getNet]
+        if {$gap > 0} {
+            if {![dict exists $trees [$gate_net getName]]} continue
+            lassign [dict get $trees [$gate_net getName]] above_driver above
             if {$above eq ""} continue
             set above_inst [$block findInst [file dirname $above_driver]]
             if {$above_inst eq "NULL" || ![clock_buffer $above_inst]} continue
-            set step [expr {[get_property [get_pins [$gate getName]/CLK] arrival_max_rise] - \
+            set step [expr {[get_property [get_pins [$gate getName]/$input] arrival_max_rise] - \
                 [get_property [get_pins [$above_inst getName]/A] arrival_max_rise]}]
-            set earliest [branch_earliest [[$gate findITerm GCLK] getNet]]
-            set mean [expr {[get_property $pin arrival_max_rise] - $gap}]
+            set earliest [branch_earliest [[$gate findITerm $output] getNet]]
+            set mean [expr {[get_property [get_pins $name] arrival_max_rise] - $gap}]
             if {$earliest - $step - $mean < -$port_clock_window} continue
             $gate_clock disconnect
             $gate_clock connect [$block findNet $above]
-            dict set lifted [$gate getName] 1
-        } elseif {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
-            set stem [string map {\\ "" / _ . _ [ _ ] _ $ _} [[$iterm getInst] getName]]_port_$round
+        } else {
+            set stem [string map {\\ "" / _ . _ [ _ ] _ $ _} [$gate getName]]_port_$round
             set buffer [odb::dbInst_create $block $pad_master $stem]
             set delayed [odb::dbNet_create $block ${stem}_clock]
             $delayed setSigType CLOCK
-            [$buffer findITerm A] connect $net
+            [$buffer findITerm A] connect $gate_net
             [$buffer findITerm X] connect $delayed
-            $iterm disconnect
-            $iterm connect $delayed
-            set box [[$iterm getInst] getBBox]
-            $buffer setLocation [$box xMin] [$box yMin]
+            $gate_clock disconnect
+            $gate_clock connect $delayed
+            $buffer setLocation {*}[$gate getLocation]
             $buffer setPlacementStatus PLACED
-        } else {
-            continue
         }
+        dict set acted [$gate getName] 1
         incr moved
     }
     estimate_parasitics -placement
-    puts "port registers, round $round: $moved moved"
+    puts "port registers, round $round: $moved clock gates and leaf buffers moved"
     if {!$moved} break
 }
 set outside 0
@@ -527,7 +498,7 @@ dict for {name gap} [port_gaps $port_pins] {
         puts [format "port register %s at %+.3f ns from its clock's mean" $name $gap]
     }
 }
-puts "[llength $port_pins] registers and clock gates on port paths, $outside of them more than $port_clock_window ns from the mean"
+puts "[llength $port_pins] registers on port paths, $outside of them more than $port_clock_window ns from the mean"
 
 # constraints against the built tree
 # Port budgets count from the registers' mean clock arrival only once the tree is marked as built.
@@ -537,8 +508,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # electrical repair
-# The tree builder moves each clock gate to its registers, some hundreds of um from the logic that drives its enable.
+# Clock gate clones sit at their registers, away from the logic that drives their enables. The scan enables are
+# repaired too, with case analysis off, since the clones hang on the scan-enable leaf net of the gate they copy.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # setup repair in the functional mode
 # With test_mode and scan_en free, the reset bypass and the scan enable reach the clock gates at full speed, paths
@@ -557,6 +531,7 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect
+puts "[clean_names $block] names cleaned"
 save_stage cts
 
 # clocks

@@ -4,16 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 load_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "route"}]
 set block [ord::get_db_block]
 
-# A backslash in front of a plain character is read as an error by SPEF readers; early clock-tree runs made such
-# names from escaped bus indices.
-set renamed 0
-foreach object [concat [$block getNets] [$block getInsts]] {
-    set name [$object getName]
-    if {[regexp {\\[A-Za-z0-9_]} $name]} {
-        $object rename [regsub -all {\\([A-Za-z0-9_])} $name {\1}]
-        incr renamed
-    }
-}
+set renamed [clean_names $block]
 puts "$renamed names cleaned"
 
 set final $build/final

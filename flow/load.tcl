@@ -40,3 +40,17 @@ proc um {dbu} {
 proc dbu {microns} {
     return [expr {round($microns * 1000)}]
 }
+
+# A backslash in front of a plain character is read as an error by SPEF readers; the tree builder makes such names from
+# escaped bus indices.
+proc clean_names {block} {
+    set renamed 0
+    foreach object [concat [$block getNets] [$block getInsts]] {
+        set name [$object getName]
+        if {[regexp {\\[A-Za-z0-9_]} $name]} {
+            $object rename [regsub -all {\\([A-Za-z0-9_])} $name {\1}]
+            incr renamed
+        }
+    }
+    return $renamed
+}

@@ -78,6 +78,5 @@ set cts_cluster_diameter 50
 set sram_clock_guard 0.1
 set port_clock_window 0.45
 set hold_margin 0.05
-set gated_cluster_size 8
-set gated_cluster_span 60.0
-set gated_balance 0.15
+set gate_cluster_size 16
+set gate_cluster_span 80.0
