@@ -9,6 +9,10 @@ source $platform/setRC.tcl
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# The tag array's 32-way reads and its shift chain need more wire than an average cell, and run a0-route-3
+# overflowed there in global routing, so the tag unit's cells are padded.
+set_placement_padding -instances [get_cells u_tags/*] -left 1 -right 1
+
 # read data capture
 # Each SRAM's read data may drive only 27.6 fF, so its capture register is held beside the pin through global
 # placement and only legalized after it.

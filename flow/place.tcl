@@ -8,6 +8,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 source $platform/setRC.tcl
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -instances [get_cells u_tags/*] -left 1 -right 1
 
 # read data registers held through global placement are legalized with the rest
 foreach inst [$block getInsts] {

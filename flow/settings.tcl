@@ -57,7 +57,7 @@ set met5_pitch 27.2
 
 # layers
 set signal_layers {met1 met4}
-set route_adjustments {0.45 0.35 0.1 0.1}
+set route_adjustments {0.35 0.25 0.05 0.05}
 set supply_layer met5
 
 # placement
