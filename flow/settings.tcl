@@ -57,7 +57,7 @@ set met5_pitch 27.2
 
 # layers
 set signal_layers {met1 met4}
-set route_adjustments {0.45 0.35 0.1 0.1}
+set route_adjustments {0.35 0.25 0.05 0.05}
 set supply_layer met5
 
 # placement
@@ -78,6 +78,5 @@ set cts_cluster_diameter 50
 set sram_clock_guard 0.1
 set port_clock_window 0.45
 set hold_margin 0.05
-set gated_cluster_size 8
-set gated_cluster_span 60.0
-set gated_balance 0.15
+set gate_cluster_size 16
+set gate_cluster_span 80.0
