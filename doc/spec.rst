@@ -77,7 +77,7 @@ A tile is 64x16 output pixels, so a frame of a view is 20x45 tiles. The mesh has
 
 The interpolator takes a tile when ``pick_valid`` is high, the tile being issued has at most 16 groups left to issue (or none is being issued), and its next-tile slot is free. On the take the scheduler pops the view's head descriptor, the context engine prepares the restore if the view changes, and the interpolator reads the tile's ten mesh points into the window registers of the next-tile slot. ``preload_done`` marks the end of that read, after which the fetch unit may replace the rows. The first group of the next tile follows the last group of the current one with no bubble. The first group of a tile carries ``swap`` when its view differs from that of the tile taken before it, and on the first tile after reset. It carries ``frame_start`` when the tile is (0, 0).
 
-The L2 stall holds I1 to L2 in the cycle in which it is raised. It is raised while a group in L2 still has a lane without a line, while a first group waits for its swap, in the frame-start clear cycle, and while ``out_space`` is low with a group in L2. The stall is late in the cycle, so it drives only the enables of the clock gates of the stage registers (enable = ~stall) and reaches no other logic. With about 32 flip-flops behind each gate, its buffer tree ends at about 150 gate enables.
+The L2 stall holds I1 to L2 in the cycle in which it is raised. It is raised while a group in L2 still has a lane without a line, while a first group waits for its swap, in the frame-start clear cycle, and while ``out_space`` is low with a group in L2. The stall is late in the cycle, so it drives only the enables of the clock gates of the stage registers (enable = ~stall) and reaches no other logic. It is computed in ``LANES`` + 2 copies, each from source flip-flops of its own, so that no single net carries the whole fanout (section L2 stall and register copies).
 
 ``coord_ready`` drives the load enable of the port registers directly, with the second skid entry behind them, so a group is never repeated or dropped when ready stays high. ``out_space`` comes from a register. It is high when the skid buffer held at most one group at the end of the previous cycle, so a group pushed in this cycle always has room.
 
@@ -217,7 +217,19 @@ Clock            Period    Mode
 both clock pins  50 ns     ``shift``
 ================ ========= =========
 
-Groups of registers that are enabled together (stage registers held by the stall, tag entries, window registers) are clocked through ``dce_clock_gate``, one gate for every 16 to 64 flip-flops. A gate in front of flip-flops whose reset must act while the enable is low has the reset ORed into its enable. The SRAM clock pins take ``clk`` ungated and must not arrive later than their capture registers, since the read has only half a cycle.
+Groups of registers that are enabled together (stage registers held by the stall, tag entries, window registers) are clocked through ``dce_clock_gate``, one gate for every 16 to 64 flip-flops. A gate in front of flip-flops whose reset must act while the enable is low has the reset ORed into its enable.
+
+The layout clones every gate for each cluster of its flip-flops, so that a gate's clock arrives at most one cell delay ahead of its flip-flops. A cluster holds at most 16 flip-flops within a box of 80 um half perimeter, and its clone is placed at the cluster's centre, with the gate's enable, test enable and clock, and drives the cluster directly. The tree builder then balances the clock pins of the gates and of the ungated flip-flops as its sinks. The L2 path allows the gate's clock 0.6 ns ahead of its flip-flops (section L2 cycle). A sky130_fd_sc_hd__sdlclkp_4 that drives 16 flip-flops over about 150 um of wire switches in about 0.3 ns at ss, so one level fits the budget, while a buffer between gate and flip-flops adds 0.35 to 0.45 ns and does not.
+
+========================================== ==================
+Figure, run a0-route-3 after the tree      Value
+========================================== ==================
+Clock gates in the RTL                     149
+Gate clock pins after cloning              2,033
+Flip-flops a gate, largest                 16
+Levels between gate and flip-flops         0
+Gate lead at ss, placement parasitics      0.275 to 0.420 ns
+========================================== ================== The SRAM clock pins take ``clk`` ungated and must not arrive later than their capture registers, since the read has only half a cycle. Each SRAM clock pin has its own sky130_fd_sc_hd__clkbuf_8 beside it, fed by a clkbuf_16 at the nearest tree net that switches early enough, so the long wire hangs on the clkbuf_16 and the pin sees a sharp edge. Each SRAM signal input likewise has a sky130_fd_sc_hd__buf_4 beside its pin, so that the long nets into the macros end on a cell input rather than on the macro pin, which has no antenna diode.
 
 The block is flat, so its timing is flat: every path is timed in one netlist from pin to pin, with no timing model of a partition in between. The clock trees are built after placement at ss alone, and hold is repaired at ff in a session of its own, because with both corners loaded a generated clock's latency mixes them. Sign-off holds the registers on port paths to within 0.5 ns of their clock's mean arrival, and the clock-tree stage moves the clock pins of those registers and their clock gates toward that mean.
 
@@ -264,6 +276,137 @@ While a domain is in reset, no port of that domain accepts a transfer. The Inter
      - Cleared, accepts nothing
 
 A ``rst_n`` of the block alone is safe only because the top resets the fetch unit's request queue and this master's interconnect port with it, as the Integration notes require.
+
+L2 stall and register copies
+----------------------------
+
+The L2 lookup reads the row of every lane from the tag array through AND-OR trees that are selected by one-hot row selects, compares the four ways and raises the stall. The stall ends at the enables of the clock gates of the stage registers in ``dce_tags`` and ``dce_interp``. Both ends of this path are built from register copies, so that no single flip-flop or net carries the whole fanout.
+
+Each lane holds four copies of its row select, one for each way (``g_lane_stage[l].row_sel[w]``). Copy w drives the valid and tag read of way w and the way's bit of the waiting-line read, and copy 0 also drives the row select of the next request. A copy therefore has 13 or 14 loads instead of 53.
+
+The stall is computed in ``LANES`` + 2 copies, each from its own ``valid``, ``swap_wait`` and ``clear_wait`` flip-flops (``g_copy[c]``). All copies are loaded and cleared together and hold equal values at every cycle. Only the tail of the lookup (``out_space`` and whether every lane has a line) is shared.
+
+============ ================================================ =================================
+Copy         Drives                                           Port
+============ ================================================ =================================
+0            L2 stage gates and L2 control of ``dce_tags``    none, internal ``l2_stall``
+1 to LANES   The seven gates of interpolator lane c - 1       ``stall[c-1]``
+LANES + 1    I1 to I3 stage gates of ``dce_interp``           ``stall[LANES]``
+============ ================================================ =================================
+
+Yosys merges flip-flops with equal inputs and equal bits of one register, so the copies are declared with the ``keep`` attribute and each copy of the stall sources is written in a block of its own. Yosys keeps a marked net but not the flip-flop behind it. The synthesis step ``flow/synth_keep.tcl``, run through ``SYNTH_CANONICALIZE_TCL`` right after the RTL is read, therefore copies the attribute onto every flip-flop whose output net carries it. The netlist must hold 4 x 32 row-select flip-flops per lane and 3 x (``LANES`` + 2) stall-source flip-flops.
+
+Placed at ss with ideal clocks and placement parasitics, the worst setup slack to the enables of these gates is +2.03 ns, against +1.01 ns before the copies. The path now starts at a tag flip-flop of the array rather than at a row select. The copies add 399 flip-flops, 384 of row select and 15 of stall sources.
+
+Changes after the freeze
+------------------------
+
+The RTL was frozen at 01be9e9. Every later change and the report figure that is its reason are listed here. Only the R18 change alters what is seen at the ports, and only after a view is disabled while its own burst is outstanding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Module
+     - Change
+     - Reason
+   * - ``dce_tags``
+     - Row select held in four copies per lane, one per way
+     - a0-place worst path, +1.012 ns at ss with ideal clocks: ``g_lane_stage[0].row_sel[8]`` reaches the tag read through three buffers (1.3 ns). a0-route-1 misses this path by 2.6 ns after the clock tree.
+   * - ``dce_tags``, ``dce_interp``, ``malekula_dce``
+     - Stall computed in ``LANES`` + 2 copies from copied source flip-flops; ``stall`` is a ``LANES`` + 1 bit port
+     - Same path: after ``all_lines`` it crosses 2.5 ns of buffers and gates to the lane clock gates.
+   * - ``dce_tags``
+     - Same-block and same-set flags registered once for each pair of lanes (``l2_pair_block``, ``l2_pair_set``)
+     - a0-route-1 rtl check: RTL registers without a partner. The diagonal flags were constant and the lower triangle equal to the upper one.
+   * - ``dce_interp_lane``
+     - Blend registers keep sum bits 18:0 and carry bits 19:3; the I3 registers keep bits 23:3
+     - Same check: the dropped bits were constant, equal to the bit below, or read by nothing.
+   * - ``dce_interp``
+     - One mesh read address register for all four macros; ``fill_pair`` and the previous view taken from ``slot_view``
+     - Same check: synthesis had merged the four address registers, and ``slot_view`` and ``fill_pair`` into the previous view.
+   * - ``dce_mesh_fetch``
+     - A frame restart held back by the view's own burst is kept until the burst ends, and the view holds no rows meanwhile
+     - Design review R18: bench run test=restart fails on the frozen RTL and passes with the change.
+
+The fetch unit keeps a frame restart that the view's own burst holds back (R18). A restart is requested while the head descriptor of a view is tile (0, 0) and no taken tile of the view waits for ``preload_done``. It is carried out at once unless a burst of the view is outstanding. It is then kept in a flag of the view until that burst ends, whatever the queue does meanwhile, including being emptied when the view is disabled. From the request to the restart the view holds no mesh rows, so no tile of the view is picked and no burst is started for it. A tile (0, 0) that is discarded before it reaches the head of its queue requests no restart, so the rule of the Interface that a view enabled again starts with tile (0, 0) still holds. Bench run test=restart covers the change.
+
+Register partners
+~~~~~~~~~~~~~~~~~
+
+The rtl check pairs every RTL flip-flop with one of the netlist. Flip-flops that synthesis removes or merges have no partner, and their next-state functions are then left to the random runs. The count below was made by elaborating the RTL in Yosys (``proc``, ``flatten``) and matching each flip-flop bit by name against the synthesised netlist, with a second pass (``opt -full``, ``opt_dff -sat``) to tell the classes apart. It is not the sign-off figure, which was 171 on the routed netlist of a0-route-1 and was not measured again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 20 11 11
+
+   * - Class
+     - Registers
+     - Module
+     - Before
+     - After
+   * - Constant
+     - Low carry bits of the lane blend and I3 registers
+     - ``dce_interp_lane``
+     - 72
+     - 0
+   * - Constant
+     - Same-block and same-set flags of a lane with itself
+     - ``dce_tags``
+     - 8
+     - 0
+   * - Constant
+     - AXI address bits 8:0 and ``axi_arid[3]``
+     - ``dce_mesh_fetch``
+     - 10
+     - 10
+   * - Constant
+     - Row bits of the view state addresses
+     - ``dce_context``
+     - 10
+     - 10
+   * - Constant
+     - Bit 5 of the tag snapshot addresses
+     - ``dce_context``
+     - 2
+     - 2
+   * - Merged
+     - Mesh read address, copies 1 to 3
+     - ``dce_interp``
+     - 27
+     - 0
+   * - Merged
+     - Top sum bit of the blend registers
+     - ``dce_interp_lane``
+     - 16
+     - 0
+   * - Merged
+     - Lower triangle of the pair flags
+     - ``dce_tags``
+     - 12
+     - 0
+   * - Merged
+     - ``slot_view`` and ``fill_pair`` into the previous view
+     - ``dce_interp``
+     - 4
+     - 0
+   * - Merged
+     - ``lbptr_load`` into ``ev_swap``
+     - ``dce_context``
+     - 1
+     - 1
+   * - Unloaded
+     - Low sum bits of the I3 registers
+     - ``dce_interp_lane``
+     - 24
+     - 0
+   * - Total
+     -
+     -
+     - 186
+     - 23
+
+The count was taken before the R18 change, whose eight ``restart_held`` flip-flops this name match did not pair. The 23 that remain are in modules outside this change and are constant or merged registers of the RTL. An RTL fix in those modules removes them in the same way. Keeping every flip-flop in synthesis was not used, because it would keep the constant registers as cells.
 
 Test
 ----
@@ -402,6 +545,8 @@ LANES     Cells      Throughput at the coordinate port
 ========= ========== ======================================================
 
 Three lanes come nearest the planned 35,000 cells, but they give three coordinates a cycle, against the specification's limit of four, and carry only six views. ``LANES`` is therefore 4, the smallest setting that meets the throughput limits.
+
+The flow's synthesis gives about 1.8 times the cells of the area mapping above, because the whole block is mapped for delay (``ABC_AREA`` with the delay script, no adder map, no Yosys ABC pass) while only the L2 path is tight. The trade was taken for timing. An area mapping left the L2 path 1 ns or more short at placement, and the outline was then fixed on the delay-mapped netlist, so the mapping is not changed in A0. The larger netlist costs standard-cell area and power but fits the fixed outline at about 51% utilization.
 
 The flow's own synthesis, which maps for delay with the adders built as trees (flow/config.mk), gives 72,507 cells at four lanes, 3,310 of them buffers and ties, and placement adds about 8,000 buffers (run a0-place-2). The largest units at four lanes, from synthesis of each alone before the lookup stage was restructured, are the tag unit at about 17,000 cells and the interpolator with its four lanes at about 14,500. Both exceed the plan's estimates (10,000, and 6,000 plus 2,000 a lane). The tag unit's four 32-way AND-OR reads of the tag, state and tree bits, and the interpolator's six blends a lane, account for most of the difference.
 
