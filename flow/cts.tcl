@@ -163,8 +163,10 @@ detailed_placement
 puts "[llength $gates] clock gates, $clones clones, [llength $sizes] clusters, largest [tcl::mathfunc::max {*}$sizes]"
 
 # clock trees
+# Trees are built on the root nets only. Each clone drives its cluster directly, and a tree below it would put
+# the gate's clock a buffer level ahead of its registers.
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+clock_tree_synthesis -clk_nets {clk lite_clk} -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
