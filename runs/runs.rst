@@ -1,29 +1,25 @@
 Runs
 ====
 
-Every run of A0 that decided something. Times are at ss, 1.60 V, 100 C in mode ``func``, with placement parasitics, and with ideal clocks before the clock tree. Area is the standard-cell area without taps. Overflow is the global-route estimate on met1 to met4. DRC was not run in any of them.
+Every run of A0 that decided something, in one table. Times are at ss, 1.60 V, 100 C in mode ``func``. The figures are those of the last stage at which the run was timed: before the clock tree with ideal clocks and placement parasitics, after it with placement parasitics, at global route and in a run stopped in detailed routing with global-route parasitics, and in a sign-off run with sign-off's own extraction. Area is the standard-cell area without taps. Overflow is that of global routing on met1 to met4. "not run" marks a figure that the run stopped before, and "not kept" one that was measured but not kept. The record of each run (a0-NAME.rst) gives the cause and the fix.
 
-============ ======== ========== ============ ========== ========= ========= ====== ===========
-Run          RTL      Stage      WNS, ns      TNS, ns    Hold, ns  Overflow  DRC    Area, um2
-============ ======== ========== ============ ========== ========= ========= ====== ===========
-a0-place-1   0196683  placement  -1.196       -1135.704  -0.298    not kept  no run 615,238
-a0-place-2   01be9e9  placement  +1.196       0          +0.146    22        no run 596,572
-a0-place-3   73fd01c  placement  +1.012       0          +0.147    7         no run 596,926
-a0-cts-1     73fd01c  clock tree +0.033       0          -0.124    not run   no run not kept
-============ ======== ========== ============ ========== ========= ========= ====== ===========
+========== ======= ======== ============= ======= ========= ======== ======== ======= =========
+Run        RTL     Flow     Stage reached WNS, ns TNS, ns   Hold, ns Overflow DRC     Area, um2
+========== ======= ======== ============= ======= ========= ======== ======== ======= =========
+a0-place-1 0196683 not kept placement     -1.196  -1135.704 -0.298   not kept not run 615,238
+a0-place-2 01be9e9 not kept placement     +1.196  0         +0.146   22       not run 596,572
+a0-place-3 73fd01c d534f98  placement     +1.012  0         +0.147   7        not run 596,926
+a0-cts-1   73fd01c fe58539  clock tree    +0.033  0         -0.124   not run  not run not kept
+a0-cts-2   73fd01c 371c7d2  clock tree    +0.012  0         +0.056   not run  not run not kept
+a0-place-4 73fd01c not kept clock tree    -1.792  -3.462    +0.054   not run  not run not kept
+a0-cts-3   73fd01c not kept clock tree    0.000   0         +0.051   not run  not run not kept
+a0-route-1 73fd01c 4b378f6  sign-off      -2.597  -324      -0.296   0        0       684,597
+a0-route-2 73fd01c not kept detail route  -0.421  -4.553    -0.066   0        not run not kept
+a0-cts-4   01be9e9 31f28a4  clock tree    -0.004  -0.004    +0.054   not run  not run not kept
+a0-route-3 a1ca4a4 31f28a4  global route  +0.006  0         +0.056   696      not run not kept
+a0-route-4 a1ca4a4 0fd5bc8  detail route  -0.084  -0.933    +0.093   0        not run not kept
+a0-cts-5   a1ca4a4 1a9a048  clock tree    +0.034  0         +0.051   not run  not run not kept
+a0-route-5 a1ca4a4 1a9a048  global route  -0.089  -1.026    +0.071   0        not run not kept
+========== ======= ======== ============= ======= ========= ======== ======== ======= =========
 
-The records a0-place-1.rst to a0-place-3.rst and a0-cts-1.rst give the cause and the fix of each. a0-cts-1 was run by hand on a copy of the a0-place-3 database, not through ``make cts``.
-
-Later runs, at ss in ``func`` with placement parasitics unless stated:
-
-============ ========== ============ ========== ========= ========= ====== ===========
-Run          Stage      WNS, ns      TNS, ns    Hold, ns  Overflow  DRC    Area, um2
-============ ========== ============ ========== ========= ========= ====== ===========
-a0-cts-2     clock tree +0.012       0          +0.056    not run   no run not kept
-a0-place-4   clock tree -1.792       -3.462     +0.054    not run   no run not kept
-a0-cts-3     clock tree 0.000        0          +0.051    not run   no run not kept
-a0-route-1   sign-off   -2.597       -324       -0.296    0         0      684,597
-a0-route-2   global rt  -0.421       -4.553     -0.066    0         no run not kept
-============ ========== ============ ========== ========= ========= ====== ===========
-
-a0-route-1 is timed with sign-off's extracted parasitics; a0-route-2 with global-route parasitics and was stopped in detailed routing.
+a0-cts-1 was run by hand on a copy of the a0-place-3 database. a0-route-2 and a0-route-4 were stopped in detailed routing, a0-route-3 at its global-route overflow, for which the slack is that after the tree. The RTL of a0-cts-1 to a0-route-2 is that of the freeze (01be9e9), committed again at 73fd01c with no change to rtl/. No run of the current flow has reached a sign-off run.
