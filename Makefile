@@ -11,6 +11,8 @@ all: place
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/checks_clocks.mk
+include scripts/compare_clocks.mk
+include scripts/handoff.mk
 
 # sources and bench
 bench:

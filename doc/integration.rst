@@ -97,27 +97,94 @@ Budgets are the input and output delays of the top, counted from the mean arriva
 Hand-off views
 --------------
 
-The Makefile builds the views below for A0 and for B0 from the signed-off databases. So far ``make final`` writes the GDS, the netlist and an extracted SPEF of A0; the LEF abstract, the timing models and the pin order are not built yet.
+``make handoff`` builds the views of A0 from the final database of the flow and those of B0 from the final database of its ECO, into ``build/handoff/a0`` and ``build/handoff/b0``. Both revisions have the same file names, and ``make handoff-a0`` or ``make handoff-b0`` builds one alone. The target stops with the names of the missing files when a revision's database, GDS, netlists or constraints are absent.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 30 70
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - Full layout of the block with the SRAM macros
-   * - LEF
-     - Abstract with pins on met1 to met4, the met5 supply straps and obstructions on met1 to met4
-   * - Liberty
-     - Timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-   * - Netlist
-     - Flat Verilog netlist after the last routing of the revision
-   * - SPEF
-     - Extracted parasitics for each corner of the timing model
-   * - SDC
-     - Constraints of the ``func`` and ``shift`` modes as signed off
-   * - Pin order
-     - Pin names, edges and positions
+   * - ``malekula_dce.gds``
+     - Layout of the block with the SRAM macros, as streamed at the end of the revision
+   * - ``malekula_dce.lef``
+     - Abstract written by OpenROAD from the final database
+   * - ``malekula_dce_ss_100C_1v60.lib``, ``malekula_dce_tt_025C_1v80.lib``, ``malekula_dce_ff_n40C_1v95.lib``
+     - Timing models of the ``func`` mode, library ``malekula_dce_<corner>``, cell ``malekula_dce``
+   * - ``malekula_dce.v``
+     - Flat netlist without fill and tap cells
+   * - ``malekula_dce_pg.v``
+     - The same netlist with supply connections
+   * - ``malekula_dce.spef``
+     - Parasitics of every net of the block, extracted by OpenRCX
+   * - ``malekula_dce_func.sdc``, ``malekula_dce_shift.sdc``
+     - Constraints of the two modes as signed off
+   * - ``malekula_dce.pins``
+     - Pin order
 
-The SRAM macros have typical timing models only, so every timing figure of the views that rests on them is an estimate.
+Abstract
+~~~~~~~~
+
+The abstract is a ``CLASS BLOCK`` macro of 2909.97 by 1939.98 um. Signal pins are 2 um deep on met3 at the west and east edges and on met2 at the south and north edges. Li1 and met1 to met4 are each obstructed over the whole extent of the block's shapes, so the top routes nothing over the block below met5. Met5 carries no obstruction. Its only shapes are the supply pins described under Supply pins.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in an OpenROAD session with only its corner's standard-cell library loaded, because with several corners loaded the clock-to-output arcs of the fast model take the slow corner's latency. The models are generated from the ``func`` constraints with the ``set_driving_cell`` commands removed. The generator adds a port's driving cell to every arc from that port, and the top would count the driver a second time.
+
+The generator sets aside the input and output delays, the output loads and the derates of the constraints. The arcs are therefore the block's own delays with the extracted parasitics and without derate. Sign-off applied 5 % to cells and nets and 10 % to the SRAMs, and the top must apply its own derates to the model's arcs. The ``clk`` and ``lite_clk`` pins carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which give the insertion delay to the registers at that corner.
+
+The SRAM macros have typical timing models only, and every corner of the block reads them, so every figure of the models that rests on an SRAM is an estimate.
+
+Parasitics
+~~~~~~~~~~
+
+The kit's extraction rules for sky130hd hold a single process corner, so the SPEF is one extraction that serves the ss, tt and ff models alike. It contains the block's nets only. Every timing model session refuses a SPEF that leaves a net of the block unannotated.
+
+Constraints
+~~~~~~~~~~~
+
+The SDC files are the constraints that sign-off read for the revision. B0's files set again only the budgets that B0 changes, on top of A0's, and the hand-off copies are merged into one file each so that they stand alone. They source the sign-off tool's SDC helper, which provides ``at_mean_arrival``, and a timer without that helper cannot read them. Port budgets count from the mean clock arrival at the registers, as given under Pins.
+
+Pin order
+~~~~~~~~~
+
+The pin order lists every signal pin shape with its port, edge, layer and the centre of the shape in um from the block's origin. Edges come in the order west, north, east and south, and the pins of each edge in increasing coordinate. Supply pins are in the abstract only.
+
+Supply pins
+-----------
+
+The supply pins are the met5 straps of the block's grid, which stand for the top's grid pushed down into the block. They run horizontally across the block from x = 10.12 to 2899.84 um at the width and pitch given under Power grid, and the straps of the two nets alternate half a pitch apart.
+
+============ ============ ======== ===================== =====================
+Pin          Use          Straps   Lowest strap, y (um)  Highest strap, y (um)
+============ ============ ======== ===================== =====================
+``VDD``      power        70       37.28 to 38.88        1914.08 to 1915.68
+``VSS``      ground       71       23.68 to 25.28        1927.68 to 1929.28
+============ ============ ======== ===================== =====================
+
+The SRAM supplies ``vccd1`` and ``vssd1`` are joined to ``VDD`` and ``VSS`` inside the block. The top's met5 straps must lie on the block's straps with the same width and positions, and the top connects to them on met5 only. The strap positions were read from an abstract of the database after clock tree synthesis. The power grid is not changed by later steps or by the B0 ECO, and the abstract of each revision gives the final positions.
+
+Revisions
+---------
+
+B0 is an I/O ECO of A0's final database. The RTL, the ports, the outline, the power grid and the clock tree are those of A0.
+
+The coordinate bus moves from the upper east edge on met3 to the eastern 800 um of the north edge on met2, with each port placed over the mean x position of the registers that it starts from or ends at. The top takes more of the cycle on the coordinate bus (6.67 ns in and out, against 4.85 ns) and on the inputs of the AXI4 read master (6.67 ns, against 5.45 ns), so B0 leaves the block less time on those paths. Cells that keep their master stay where they are, and the routing is changed incrementally.
+
+The ECO holds every buffer, inverter and net of the clock trees. ``make compare-clocks`` compares the clock arrival at every flip-flop and SRAM clock pin of B0 with A0 at ss and at ff, each revision with its own parasitics and each corner in a session of its own. It fails on a difference of more than 10 ps at any pin, and on any pin that is missing in one revision or has no clock arrival. Its figures are written to ``build/checks/compare_clocks/compare_clocks.figures``.
+
+============================= ===================================================================
+View                          Difference of B0 from A0
+============================= ===================================================================
+GDS, netlists, SPEF           Coordinate bus pins, and the cells and wires of the ECO
+Abstract, pin order           Coordinate bus pins on the north edge
+Timing models                 Arcs of the coordinate bus and of the AXI4 read master inputs
+``func`` constraints          Budgets of the coordinate bus and of the AXI4 read master inputs
+``shift`` constraints         None
+============================= ===================================================================
+
+Status
+------
+
+The views are built, not committed. ``make handoff`` has run only on a database after clock tree synthesis, where it wrote the abstract, the pin order, the netlists and the constraint copies and stopped at the SPEF, because that database is not routed. No GDS, SPEF or timing model of a routed revision has been built or checked with it yet.

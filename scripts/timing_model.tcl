@@ -1,0 +1,31 @@
+set corner $::env(HANDOFF_CORNER)
+set libraries {
+    ss_100C_1v60 sky130_fd_sc_hd__ss_100C_1v60.lib
+    tt_025C_1v80 sky130_fd_sc_hd__tt_025C_1v80.lib
+    ff_n40C_1v95 sky130_fd_sc_hd__ff_n40C_1v95.lib
+}
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/[dict get $libraries $corner]
+foreach library [glob $::env(MACRO_VIEWS)/*_TT_1p8V_25C.lib] {
+    read_liberty $library
+}
+read_db $::env(HANDOFF_ODB)
+read_spef $::env(HANDOFF_SPEF)
+
+# A net that the SPEF misses would enter the model with no wire at all.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+if {$unannotated || $partial} {
+    puts [join [lrange [split $annotation \n] 0 20] \n]
+    error "the SPEF leaves $unannotated drivers unannotated and $partial in part"
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+write_timing_model -library_name malekula_dce_$corner -cell_name malekula_dce $::env(HANDOFF_LIBERTY)
