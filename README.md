@@ -36,7 +36,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/malekula_dce.toml --only lock,design,bench,coverage,mutants`, the four-state reset check and the scan flush on the placed netlist, synthesis and the flow through global placement with its checks (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies), `signoff run --early` on the placed database, and the floorplan check. Other targets are `make bench`, `make model` (the Murphi models of the tag protocol, outside CI), `make synth`, `make floorplan`, `make pins`, `make pdn`, `make global`, `make place`, `make report` and `make cts` (the clock trees, outside CI). Results go under build/, which may be a link to a cache folder.
+It runs `signoff run signoff/malekula_dce.toml --only lock,design,bench,coverage,mutants`, the four-state reset check and the scan flush on the placed netlist, synthesis and the flow through global placement with its checks (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies), `signoff run --early` on the placed database, and the floorplan check. Other targets are `make bench`, `make model` (the Murphi models of the tag protocol, outside CI), `make synth`, `make floorplan`, `make pins`, `make pdn`, `make global`, `make place`, `make report` `make cts` (the clock trees, outside CI), `make handoff` (the hand-off views of A0 and B0 from their final databases) and `make compare-clocks` (clock arrival of B0 against A0). Results go under build/, which may be a link to a cache folder.
 
 The project needs the sign-off command `signoff` (version 1.6), OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, Verilator, Icarus Verilog, KLayout and the sky130A kit with its SRAM macros in `$PDK_ROOT`. `make model` installs the Debian package rumur.
 
@@ -47,8 +47,8 @@ The project needs the sign-off command `signoff` (version 1.6), OpenROAD, OpenRO
 | tb/ | the self-checking top-level testbench |
 | models/ | the Murphi models of the tag protocol |
 | constraints/ | the SDC of the `func` and `shift` modes |
-| flow/ | the synthesis settings and the floorplan, pin, grid, placement and clock-tree stages |
-| scripts/ | the floorplan check and the dependency check |
+| flow/ | the synthesis settings and every stage from floorplan to the final database and GDS |
+| scripts/ | the own checks (floorplan, outline, scan flush, four-state reset, clocks, B0 clock arrival), the hand-off views and the dependency check |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | the run table, run records and report excerpts |
