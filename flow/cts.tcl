@@ -35,7 +35,7 @@ foreach inst $macros {
         if {[$net getSigType] ne "SIGNAL"} continue
         set stem [string map {/ _ [ _ ] _} [$inst getName]_$name]
         set buffer [odb::dbInst_create $block $pin_master ${stem}_pin]
-        set pin_net [odb::dbNet_create $block ${stem}_pin]
+        set pin_net [odb::dbNet_create $block ${stem}_pin_input]
         $iterm disconnect
         $iterm connect $pin_net
         [$buffer findITerm A] connect $net
