@@ -293,9 +293,24 @@ foreach inst $macros {
         $iterm connect $pin_net
         $pin_buffer setLocation $x $y
         $pin_buffer setPlacementStatus PLACED
+        # A long wire between the two gets repeaters on the straight line, one every sram_clock_repeat um.
+        lassign [driver_location $tree $chosen] dx dy
+        set repeaters [expr {int(ceil(double($nearest) / [dbu $sram_clock_repeat])) - 1}]
+        for {set k 1} {$k <= $repeaters} {incr k} {
+            set repeater [odb::dbInst_create $block $drive_master ${name}_repeat_$k]
+            set repeat_net [odb::dbNet_create $block ${name}_repeat_${k}_clock]
+            $repeat_net setSigType CLOCK
+            [$pin_buffer findITerm A] disconnect
+            [$repeater findITerm A] connect [expr {$k == 1 ? $net : [$block findNet ${name}_repeat_[expr {$k - 1}]_clock]}]
+            [$repeater findITerm X] connect $repeat_net
+            [$pin_buffer findITerm A] connect $repeat_net
+            set f [expr {double($k) / ($repeaters + 1)}]
+            $repeater setLocation [expr {int($dx + $f * ($x - $dx))}] [expr {int($dy + $f * ($y - $dy))}]
+            $repeater setPlacementStatus PLACED
+        }
         lappend hung [list $inst $pin $earliest $buffer]
-        puts [format "%s/%s driven from %s, %.0f um away, capture registers from %.3f ns" \
-            [$inst getName] $pin $chosen [um $nearest] $earliest]
+        puts [format "%s/%s driven from %s, %.0f um away through %d repeaters, capture registers from %.3f ns" \
+            [$inst getName] $pin $chosen [um $nearest] $repeaters $earliest]
     }
 }
 
@@ -324,6 +339,26 @@ for {set round 0} {$round < 4} {incr round} {
 if {$late} {
     error "SRAM clock pins still late after $round rounds"
 }
+
+# clk port buffer
+# The clk port sits on the south edge, and the tree builder leaves the wire from it to the root buffers unbuffered:
+# over 2 mm, with a slew of 1.08 ns at the port at ss in a0-route-5's global route. A buffer beside the port takes that
+# wire, ahead of the lite_clk root delay, which is matched to clk's mean arrival. It delays every clk sink alike, where
+# the resizer's repair_clock_nets also buffered long wires inside the tree and put 246 port registers outside the window.
+set port_net [$block findNet clk]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clk_port_buffer]
+set root_net [odb::dbNet_create $block clk_port_clock]
+$root_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm X] connect $root_net
+set port_box [[$block findBTerm clk] getBBox]
+$port_buffer setLocation [$port_box xMin] [expr {[$port_box yMax] + [dbu 10.0]}]
+$port_buffer setPlacementStatus PLACED
+estimate_parasitics -placement
 
 # lite_clk root delay
 # The lite_clk tree is much shallower than the clk tree, and every crossing between the two would take the difference

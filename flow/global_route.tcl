@@ -30,10 +30,17 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 global_route -start_incremental
+# Electrical repair runs with scan free, since the clock gate clones load the scan-enable nets (122 SCE pins over the
+# slew limit in a0-route-5 with case analysis on), and again after each timing repair, whose clones, rebuffers and
+# delay cells broke the limit there (1.91 ns on a setup clone, 0.93 ns behind a hold delay cell).
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
 repair_timing -hold -hold_margin $hold_margin
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 set_case_analysis 0 [get_ports {scan_en test_mode}]

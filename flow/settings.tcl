@@ -80,3 +80,4 @@ set port_clock_window 0.45
 set hold_margin 0.05
 set gate_cluster_size 16
 set gate_cluster_span 80.0
+set sram_clock_repeat 600.0
