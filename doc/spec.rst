@@ -441,6 +441,59 @@ Revision B0
 
 In B0 the top moves the resampler. The coordinate bus moves to the north edge at 6.67 ns and the AXI input budget tightens to 6.67 ns. A script on the routed A0 database moves the pins, buffers and resizes the affected nets, and routes them incrementally. The RTL does not change. Clock buffers, clock gates, clock nets and every flip-flop keep their cells and places, the clock arrival at every flip-flop stays within 10 ps of A0 at both corners, and at most 3% of instances are added, resized or moved. The B0 database is proved equivalent to the frozen RTL. Both revisions are delivered.
 
+ECO steps
+~~~~~~~~~
+
+B0 is made from the routed A0 database in one OpenROAD session at ss, with the B0 functional constraints and A0's extracted parasitics. The steps are:
+
+1. Every net reached from ``clk`` and ``lite_clk`` through clock buffers, inverters and clock gates is set dont_touch, and so is every buffer and inverter on those nets. Every sequential cell of the library is barred from sizing, so no flip-flop, latch or clock gate can change its cell. Flip-flops and clock gates are not set dont_touch, because a dont_touch instance also refuses a buffer in front of its data pins. The nets into instances that A0 already holds, the buffers at the SRAM pins, are set dont_touch too, because the resizer stops with an error where it would buffer in front of such an instance.
+2. Fill is removed, and incremental global routing is opened.
+3. The coordinate pins are moved to the north edge, as described under Coordinate pins.
+4. Parasitics are estimated from the global routes. Electrical repair, setup repair and hold repair with a margin of 0.05 ns then insert and resize buffers and gates. Hold is repaired with ``scan_en`` and ``test_mode`` free, as in the A0 flow. No buffer is removed.
+5. Every instance that kept its cell is locked during detailed placement, so only new and resized instances move.
+6. Each net whose pins changed or moved loses its wires, and incremental global routing is closed. Detailed routing, up to three rounds of antenna repair and fill follow.
+7. The database, DEF and netlists are written, with an OpenRCX extraction for the project's own checks, and the GDS is streamed from the DEF.
+
+The ECO reports the worst slack at the start, after the pin move and at the end, the pin order, the instance count, and the change of clock arrival at every register at ss against the start, with the number of registers that moved by more than 10 ps.
+
+Coordinate pins
+~~~~~~~~~~~~~~~
+
+The 179 coordinate pins are placed on met2 along the eastern 800 um of the north edge, which ends at the core's east edge. They are spread evenly, one every 4.49 um on average, and each is centred on a met2 track. The pins follow the x position of their registers from west to east. For an output that position is the mean x of the registers in its fan-in, and for ``coord_ready`` the mean x of the registers it reaches. Pins with equal positions keep bus order. The wires between the registers and the edge then do not cross, but the pin order differs from the bus order, and the top must take it from the B0 layout.
+
+Instance count
+~~~~~~~~~~~~~~
+
+The ECO compares every instance of B0 by name with A0. An instance is added if its name is new and removed if its name is gone. It is resized if its cell changed, and moved if its origin or orientation changed. Antenna diodes, ties, buffers, clock cells and macros are counted like any other instance. Fill and tap cells are left out of the figures and of the base. Fill is removed and placed again around every routing change, so its count says nothing about the ECO, and taps carry no signal and never change. The limit is 3% of that base, rounded down, and an instance that was both resized and moved counts once toward it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Figure
+     - Meaning
+   * - ``a0_instances``
+     - A0 instances other than fill and taps, the base of the limit
+   * - ``limit``
+     - 3% of ``a0_instances``, rounded down
+   * - ``added``
+     - B0 instances whose name A0 lacks
+   * - ``removed``
+     - A0 instances whose name B0 lacks
+   * - ``resized``
+     - Instances whose cell changed
+   * - ``moved``
+     - Instances whose origin or orientation changed
+   * - ``changed``
+     - Added and removed instances, and those resized or moved, each counted once
+   * - ``within_limit``
+     - ``yes`` if ``changed`` is at most ``limit``
+
+Port budgets of B0
+~~~~~~~~~~~~~~~~~~
+
+Sign-off binds, for each port, the first port entry that names it. The locked limits, which B0's configuration includes ahead of its own entries, name every functional port, so a sign-off run of B0 holds the B0 constraints to the A0 budgets only (pending row ``b0_port_budgets``). The B0 budgets, 6.67 ns for the coordinate ports and the AXI inputs, are held by a check of the project's own (``make check-b0-budgets``). It reads the B0 functional constraints as the timer writes them back and compares every port delay with B0's own entries. Its bad case (``make check-b0-budgets-bad``) must fail with the A0 constraints on every port that those entries name.
+
 Sizes and budgets
 -----------------
 

@@ -1,0 +1,406 @@
+source [file join [file dirname [info script]] .. flow load.tcl]
+
+# A0's final database, or B0_START for a copy of an earlier stage
+set start [expr {[info exists ::env(B0_START)] ? $::env(B0_START) : [stage_db final]}]
+set b0 [expr {[info exists ::env(B0_BUILD)] ? $::env(B0_BUILD) : "build/b0"}]
+set reports $b0/reports
+file mkdir $reports
+
+read_libraries
+read_db $start
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set ::clock_tree_built 1
+read_sdc constraints/b0/func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+foreach layer {met1 met2 met3 met4} adjustment $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set global_routes [grt::have_routes]
+set detailed_routes [grt::have_detailed_route $block]
+puts "start $start: global routes $global_routes, detailed routes $detailed_routes"
+
+# parasitics of the start, from A0's own extraction when B0_SPEF names it
+proc estimate {} {
+    if {$::global_routes} {
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
+}
+if {[info exists ::env(B0_SPEF)]} {
+    read_spef $::env(B0_SPEF)
+} else {
+    estimate
+}
+
+# slack summary
+proc ports_of {side pattern} {
+    set ports {}
+    foreach port [expr {$side eq "from" ? [all_inputs -no_clocks] : [all_outputs]}] {
+        if {[string match $pattern [get_full_name $port]]} {
+            lappend ports $port
+        }
+    }
+    return $ports
+}
+
+proc worst_port_slack {side pattern} {
+    set paths [find_timing_paths -$side [ports_of $side $pattern] -path_delay max -sort_by_slack]
+    if {![llength $paths]} {
+        return "     -"
+    }
+    return [format %6.3f [get_property [lindex $paths 0] slack]]
+}
+
+set summary [open $reports/slack.txt w]
+puts $summary "stage        setup    tns      hold     coord_in coord_out axi_in"
+proc slack_line {stage} {
+    set line [format "%-12s %6.3f %8.3f %6.3f   %s   %s    %s" $stage [worst_slack -max] [total_negative_slack -max] \
+        [worst_slack -min] [worst_port_slack from coord_*] [worst_port_slack to coord_*] [worst_port_slack from axi_*]]
+    puts $::summary $line
+    flush $::summary
+    puts "slack $line"
+}
+
+proc clock_arrivals {} {
+    set arrivals [dict create]
+    foreach pin [all_registers -clock_pins] {
+        dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+    }
+    return $arrivals
+}
+
+slack_line start
+set start_arrivals [clock_arrivals]
+
+# instances and net pins of the start
+# Fill and taps are left out of every figure. Fill is removed and placed again around any routing change, and taps
+# carry no signal and are never touched.
+proc counted {inst} {
+    return [expr {[[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP}}]
+}
+
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[counted $inst]} {
+        dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+            {*}[$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend pins [list [$bterm getName] [$box xMin] [$box yMin]]
+    }
+    return [lsort $pins]
+}
+set start_pins [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set start_pins [$net getName] [net_pins $net]
+    }
+}
+
+# frozen clock tree and registers
+# Every net reached from the clock ports through buffers, inverters and clock gates is held, with the buffers and
+# inverters on it. Registers and clock gates are held by barring every sequential cell from the repair instead, since
+# a held instance also refuses a buffer in front of its data pins.
+set pending [list [[$block findBTerm clk] getNet] [[$block findBTerm lite_clk] getNet]]
+set clock_nets [dict create]
+set clock_cells {}
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $clock_nets [$net getName]]} continue
+    dict set clock_nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set buffer [regexp {__(clk)?(buf|inv)_} $master]
+        if {$buffer || ([string match *sdlclkp* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+            if {$buffer} {
+                lappend clock_cells $inst
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+}
+
+# The resizer stops with an error where it would put a buffer in front of a held instance, such as A0's buffers at the
+# SRAM pins, so the nets into those are held as well.
+set guarded {}
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend guarded [$iterm getNet]
+        }
+    }
+}
+set guarded [lsort -unique $guarded]
+
+set held {}
+foreach object [concat [dict values $clock_nets] $clock_cells $guarded] {
+    if {![$object isDoNotTouch]} {
+        $object setDoNotTouch 1
+        lappend held $object
+    }
+}
+set sequential {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master isSequential]} {
+            lappend sequential [$master getName]
+        }
+    }
+}
+set_dont_use $sequential
+puts "[dict size $clock_nets] clock nets, [llength $clock_cells] clock buffers and [llength $guarded] nets into held cells\
+    held, [llength $sequential] sequential cells barred"
+
+remove_fillers
+if {$global_routes} {
+    global_route -start_incremental
+}
+
+# coordinate bus registers
+# Ports go along the edge in the order of the mean x of the registers that each starts from or ends at, so the bus
+# reaches them untangled.
+proc register_x {port} {
+    if {[get_property $port direction] eq "input"} {
+        set points [get_fanout -from $port -endpoints_only -flat]
+    } else {
+        set points [get_fanin -to $port -startpoints_only -flat]
+    }
+    set total 0.0
+    set count 0
+    foreach point $points {
+        set iterm [sta::sta_to_db_pin $point]
+        if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isSequential]} continue
+        lassign [$iterm getAvgXY] found x y
+        set total [expr {$total + $x}]
+        incr count
+    }
+    if {!$count} {
+        error "[get_full_name $port] reaches no register"
+    }
+    return [expr {$total / $count}]
+}
+
+set order {}
+foreach port [get_ports coord_*] {
+    lappend order [list [um [register_x $port]] [get_full_name $port]]
+}
+set order [lsort -real -index 0 [lsort -dictionary -index 1 $order]]
+
+# coordinate bus over the eastern 800 um of the north edge, on met2 tracks
+set layer [$tech findLayer [dict get $pin_layers north]]
+set track [um [$layer getPitch]]
+set offset [expr {$track / 2.0}]
+set span 800.0
+set east [um [[$block getCoreArea] xMax]]
+set west [expr {$east - $span}]
+set step [expr {$span / ([llength $order] - 1)}]
+set die [$block getDieArea]
+set y [expr {[um [$die yMax]] - $pin_depth / 2.0}]
+set size [list [um [$layer getWidth]] $pin_depth]
+set pin_report [open $reports/pins.txt w]
+puts $pin_report "port register_x pin_x"
+set index 0
+foreach entry $order {
+    lassign $entry register name
+    set x [expr {round(($west + $index * $step - $offset) / $track) * $track + $offset}]
+    place_pin -pin_name $name -layer [$layer getName] -location [list $x $y] -pin_size $size -force_to_die_boundary
+    puts $pin_report [format "%s %.2f %.2f" $name $register $x]
+    incr index
+}
+close $pin_report
+puts [format "%d coordinate pins on the north edge from %.2f to %.2f um" [llength $order] $west $east]
+
+# Each moved port is connected again, so that the incremental global router takes its net as changed and does not keep
+# the old route to the east edge.
+foreach entry $order {
+    set bterm [$block findBTerm [lindex $entry 1]]
+    set net [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $net
+}
+
+estimate
+slack_line pins_moved
+
+# timing repair, new and resized cells only
+repair_design
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# legal placement
+# Every start cell that kept its master is locked, so only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells $name] && \
+        [lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+foreach object $held {
+    $object setDoNotTouch 0
+}
+
+# incremental routing
+if {$global_routes} {
+    set changed_nets 0
+    set rewired 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || ![dict exists $start_pins [$net getName]]} continue
+        if {[dict get $start_pins [$net getName]] eq [net_pins $net]} continue
+        incr changed_nets
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rewired
+        }
+    }
+    puts "$changed_nets nets changed, $rewired of them still had wires and lost them here"
+    global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+}
+if {$detailed_routes} {
+    detailed_route -output_drc $reports/drc.rpt -verbose 1
+    for {set round 0} {$round < 3 && [check_antennas -report_file $reports/antennas_$round.rpt]} {incr round} {
+        repair_antennas -iterations 1 -ratio_margin 10
+        detailed_route -output_drc $reports/drc.rpt -verbose 1
+    }
+    check_antennas -report_file $reports/antennas.rpt
+}
+
+# fill
+# The padding guides only the placement of new cells. Fill and the placement check go without it, as in A0's own
+# routing stage, so that A0 cells left within it do not stop the ECO.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+if {$detailed_routes} {
+    filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+} else {
+    puts "the start has no detailed routes: B0 is left unrouted, with no parasitics or GDS"
+}
+check_placement -verbose
+global_connect
+
+# instance count against 3% of A0
+set base [dict size $start_cells]
+set added 0
+set resized 0
+set moved 0
+set changed 0
+set changes [open $reports/eco_instances.txt w]
+foreach inst [$block getInsts] {
+    if {![counted $inst]} continue
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} {
+        incr added
+        incr changed
+        puts $changes "added $name [[$inst getMaster] getName]"
+        continue
+    }
+    lassign [dict get $start_cells $name] master x y orient
+    set new_master [[$inst getMaster] getName]
+    set kinds {}
+    if {$master ne $new_master} {
+        incr resized
+        lappend kinds resized
+    }
+    if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+        incr moved
+        lappend kinds moved
+    }
+    if {[llength $kinds]} {
+        incr changed
+        puts $changes "[join $kinds ,] $name $master $new_master"
+    }
+    dict unset start_cells $name
+}
+set removed [dict size $start_cells]
+dict for {name entry} $start_cells {
+    incr changed
+    puts $changes "removed $name [lindex $entry 0]"
+}
+close $changes
+set limit [expr {int(0.03 * $base)}]
+set count [open $reports/eco_count.txt w]
+foreach {key value} [list pins_moved [llength $order] a0_instances $base limit $limit added $added removed $removed \
+    resized $resized moved $moved changed $changed within_limit [expr {$changed <= $limit ? "yes" : "no"}]] {
+    puts $count "$key $value"
+    puts "eco_count $key $value"
+}
+close $count
+
+# B0 hand-off
+set final $b0/final
+file mkdir $final
+write_db $final/$design.odb
+write_def $final/$design.def
+write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1} $final/$design.v
+write_verilog -include_pwr_gnd -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1} \
+    $final/${design}_pg.v
+if {$detailed_routes} {
+    define_process_corner -ext_model_index 0 typical
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $final/$design.spef
+    read_spef $final/$design.spef
+} else {
+    estimate
+}
+slack_line final
+close $summary
+
+# clock arrival at the registers against the start
+set arrival_limit 0.010
+set worst 0.0
+set worst_pin ""
+set over 0
+dict for {pin arrival} [clock_arrivals] {
+    if {![dict exists $start_arrivals $pin]} continue
+    set shift [expr {$arrival - [dict get $start_arrivals $pin]}]
+    if {abs($shift) > $arrival_limit} {
+        incr over
+    }
+    if {abs($shift) > abs($worst)} {
+        set worst $shift
+        set worst_pin $pin
+    }
+}
+set arrival_report [open $reports/clock_arrival.txt w]
+puts $arrival_report [format "corner %s\nregisters %d\nlimit_ns %.3f\nover_limit %d\nworst_shift_ns %.4f\nworst_pin %s" \
+    $corner [dict size $start_arrivals] $arrival_limit $over $worst $worst_pin]
+close $arrival_report
+puts [format "clock arrival moved by at most %.4f ns (%s), at %d registers by more than %.3f ns" $worst $worst_pin \
+    $over $arrival_limit]
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+set ports $reports/ports.rpt
+report_checks -path_delay max -to [ports_of to coord_*] -format full_clock_expanded -digits 3 > $ports
+report_checks -path_delay max -from [ports_of from coord_*] -format full_clock_expanded -digits 3 >> $ports
+report_checks -path_delay max -from [ports_of from axi_*] -format full_clock_expanded -digits 3 >> $ports
