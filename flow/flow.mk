@@ -23,7 +23,8 @@ FLOW_KEY_cts := $(call flow_key,flow/cts.tcl constraints/func.sdc $(FLOW_COMMON)
 FLOW_KEY_hold := $(call flow_key,flow/hold.tcl constraints/func.sdc $(FLOW_COMMON),$(FLOW_KEY_cts))
 FLOW_KEY_global_route := $(call flow_key,flow/global_route.tcl constraints/func.sdc $(FLOW_COMMON),$(FLOW_KEY_hold))
 FLOW_KEY_detail_route := $(call flow_key,flow/detail_route.tcl $(FLOW_COMMON),$(FLOW_KEY_global_route))
-FLOW_KEY_final := $(call flow_key,flow/final.tcl flow/stream.sh $(FLOW_COMMON),$(FLOW_KEY_detail_route))
+FLOW_KEY_eco := $(call flow_key,flow/eco.tcl constraints/func.sdc $(FLOW_COMMON),$(FLOW_KEY_detail_route))
+FLOW_KEY_final := $(call flow_key,flow/final.tcl flow/stream.sh $(FLOW_COMMON),$(FLOW_KEY_eco))
 FLOW_KEY_report := $(call flow_key,flow/report.tcl flow/layout_image.py $(FLOW_COMMON),$(FLOW_KEY_place))
 FLOW_KEY_ci := $(call flow_key,flow/ci_check.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_COMMON),$(FLOW_KEY_global))
 flow_stamp = $(FLOW_STAMPS)/$(1).$(FLOW_KEY_$(1))
@@ -40,11 +41,12 @@ place: $(call flow_stamp,place)
 ci-place: $(call flow_stamp,ci)
 report: $(call flow_stamp,report)
 
-.PHONY: cts hold global_route detail_route final
+.PHONY: cts hold global_route detail_route eco final
 cts: $(call flow_stamp,cts)
 hold: $(call flow_stamp,hold)
 global_route: $(call flow_stamp,global_route)
 detail_route: $(call flow_stamp,detail_route)
+eco: $(call flow_stamp,eco)
 final: $(call flow_stamp,final)
 
 # run-time copies of the SRAM views
@@ -86,6 +88,7 @@ $(eval $(call flow_stage,report,place,report))
 $(eval $(call flow_stage,cts,place,cts))
 $(eval $(call flow_stage,global_route,hold,global_route))
 $(eval $(call flow_stage,detail_route,global_route,detail_route))
+$(eval $(call flow_stage,eco,detail_route,eco))
 
 # hold at the fast corner, with that corner alone loaded
 $(call flow_stamp,hold): | $(call flow_stamp,cts)
@@ -95,9 +98,9 @@ $(call flow_stamp,hold): | $(call flow_stamp,cts)
 	touch $@
 
 # database, netlists, parasitics and GDS for sign-off and hand-off
-$(call flow_stamp,final): | $(call flow_stamp,detail_route)
+$(call flow_stamp,final): | $(call flow_stamp,eco)
 	rm -f $(FLOW_STAMPS)/final.*
-	MACRO_VIEWS=$(FLOW_BUILD)/views $(call FLOW_TIME,final) $(FLOW_OPENROAD) flow/final.tcl \
+	FINAL_STAGE=eco MACRO_VIEWS=$(FLOW_BUILD)/views $(call FLOW_TIME,final) $(FLOW_OPENROAD) flow/final.tcl \
 	    > $(FLOW_LOGS)/final.log 2>&1 || (tail -20 $(FLOW_LOGS)/final.log; exit 1)
 	FLOW_BUILD=$(FLOW_BUILD) $(call FLOW_TIME,stream) flow/stream.sh > $(FLOW_LOGS)/stream.log 2>&1 || \
 	    (tail -20 $(FLOW_LOGS)/stream.log; exit 1)
