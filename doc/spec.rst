@@ -229,7 +229,9 @@ Gate clock pins after cloning              2,033
 Flip-flops a gate, largest                 16
 Levels between gate and flip-flops         0
 Gate lead at ss, placement parasitics      0.275 to 0.420 ns
-========================================== ================== The SRAM clock pins take ``clk`` ungated and must not arrive later than their capture registers, since the read has only half a cycle. Each SRAM clock pin has its own sky130_fd_sc_hd__clkbuf_8 beside it, fed by a clkbuf_16 at the nearest tree net that switches early enough, so the long wire hangs on the clkbuf_16 and the pin sees a sharp edge. Each SRAM signal input likewise has a sky130_fd_sc_hd__buf_4 beside its pin, so that the long nets into the macros end on a cell input rather than on the macro pin, which has no antenna diode.
+========================================== ==================
+
+The SRAM clock pins take ``clk`` ungated and must not arrive later than their capture registers, since the read has only half a cycle. Each SRAM clock pin has its own sky130_fd_sc_hd__clkbuf_8 beside it, fed by a clkbuf_16 at the nearest tree net that switches early enough, so the long wire hangs on the clkbuf_16 and the pin sees a sharp edge. Each SRAM signal input likewise has a sky130_fd_sc_hd__buf_4 beside its pin, so that the long nets into the macros end on a cell input rather than on the macro pin, which has no antenna diode. Where the clkbuf_16 stands more than 600 um from the pin, clkbuf_16 repeaters stand on the straight line between them, one every 600 um. The ``clk`` port itself drives only a clkbuf_16 beside it, which takes the wire of about 2 mm to the root buffers of the trees.
 
 The block is flat, so its timing is flat: every path is timed in one netlist from pin to pin, with no timing model of a partition in between. The clock trees are built after placement at ss alone, and hold is repaired at ff in a session of its own, because with both corners loaded a generated clock's latency mixes them. Sign-off holds the registers on port paths to within 0.5 ns of their clock's mean arrival, and the clock-tree stage moves the clock pins of those registers and their clock gates toward that mean.
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] eco_settings.tcl]
 
 # ECO round on the routed database, at ss
 # The database of detailed routing is extracted here with the flow's own rules, and the last slew, setup and hold
@@ -17,12 +18,9 @@ foreach layer {met1 met2 met3 met4} adjustment $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# the extraction that flow/eco_clocks.tcl wrote from the same database, after the same renaming
 set reports $build/reports/eco
-file mkdir $reports
 puts "[clean_names $block] names cleaned"
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $reports/route.spef
 read_spef $reports/route.spef
 
 proc slack_line {stage} {
@@ -55,6 +53,106 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     dict set before [$net getName] [net_pins $net]
 }
+
+# clock pins over the slew target at tt
+# A clock gate whose pins are over is split: a copy on the same clock, enable and scan enable takes the half of its
+# registers on the side of the slow pins, placed at their centre. A clock buffer whose far pins are over gets a
+# clkbuf_8 at those pins, which drives them and every other pin of the net within clock_far_radius um of one.
+proc centre {iterms} {
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+}
+proc sink_iterms {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+set slow [dict create]
+set listed [open $reports/clock_slew_tt.txt]
+while {[gets $listed line] >= 0} {
+    lassign $line pin driver slew
+    dict lappend slow $driver $pin
+}
+close $listed
+set far_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set splits 0
+set far_buffers 0
+dict for {driver pins} $slow {
+    set driver_iterm [sta::sta_to_db_pin [get_pins $driver]]
+    set inst [$driver_iterm getInst]
+    set net [$driver_iterm getNet]
+    set sinks [sink_iterms $net]
+    set slow_iterms [lmap pin $pins {sta::sta_to_db_pin [get_pins $pin]}]
+    set name [string map {\\ {} / _ [ _ ] _} [$inst getName]]
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        # split along the wider side of the sinks' box, at the median
+        set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
+        set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sorted [lsort -command [list apply {{axis a b} {
+            expr {[lindex [$a getAvgXY] $axis] < [lindex [$b getAvgXY] $axis] ? -1 : 1}}} $axis] $sinks]
+        set half [expr {[llength $sorted] / 2}]
+        set low [lrange $sorted 0 [expr {$half - 1}]]
+        set high [lrange $sorted $half end]
+        set low_slow [llength [lmap iterm $slow_iterms {expr {$iterm in $low ? 1 : [continue]}}]]
+        set moved [expr {$low_slow * 2 >= [llength $slow_iterms] ? $low : $high}]
+        set copy [odb::dbInst_create $block [$inst getMaster] ${name}_split]
+        foreach pin {CLK GATE SCE} {
+            [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set copy_net [odb::dbNet_create $block ${name}_split_clock]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation {*}[centre $moved]
+        $copy setPlacementStatus PLACED
+        puts [format "split %s: %d of %d registers to %s, %d slow pins" [$inst getName] [llength $moved] \
+            [llength $sinks] [$copy getName] [llength $slow_iterms]]
+        incr splits
+    } else {
+        set moved {}
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] found x y
+            foreach slow_iterm $slow_iterms {
+                lassign [$slow_iterm getAvgXY] found sx sy
+                if {abs($x - $sx) + abs($y - $sy) <= [dbu $clock_far_radius]} {
+                    lappend moved $iterm
+                    break
+                }
+            }
+        }
+        set buffer [odb::dbInst_create $block $far_master ${name}_far]
+        set buffer_net [odb::dbNet_create $block ${name}_far_clock]
+        $buffer_net setSigType CLOCK
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $buffer_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffer_net
+        $buffer setLocation {*}[centre $moved]
+        $buffer setPlacementStatus PLACED
+        puts [format "far buffer %s on %s: %d of %d pins, %d slow" [$buffer getName] [$net getName] [llength $moved] \
+            [llength $sinks] [llength $slow_iterms]]
+        incr far_buffers
+    }
+}
+puts $summary "clock pins over $clock_slew_target ns at tt: [llength [concat {*}[dict values $slow]]];\
+    $splits gates split, $far_buffers far buffers"
 
 # Slew is repaired with scan free, as at global route, and setup in the functional mode. Hold is repaired at ss with
 # scan free, the corner at which a0-route-1 missed it most, with the flow's margin.
