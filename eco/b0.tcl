@@ -274,23 +274,31 @@ foreach object $held {
 
 # incremental routing
 if {$global_routes} {
-    set changed_nets 0
     set rewired 0
+    set touched {}
     foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || ![dict exists $start_pins [$net getName]]} continue
-        if {[dict get $start_pins [$net getName]] eq [net_pins $net]} continue
-        incr changed_nets
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[dict exists $start_pins [$net getName]] && [dict get $start_pins [$net getName]] eq [net_pins $net]} continue
+        lappend touched [$net getName]
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr rewired
         }
     }
-    puts "$changed_nets nets changed, $rewired of them still had wires and lost them here"
+    puts "[llength $touched] nets new or changed, $rewired of them still had wires and lost them here"
     global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 }
 if {$detailed_routes} {
     detailed_route -output_drc $reports/drc.rpt -verbose 1
-    for {set round 0} {$round < 3 && [check_antennas -report_file $reports/antennas_$round.rpt]} {incr round} {
+    # antenna rounds on the nets that the ECO routed, as in A0's ECO round
+    proc touched_antennas {nets} {
+        set count 0
+        foreach net $nets {
+            incr count [check_antennas -net $net]
+        }
+        return $count
+    }
+    for {set round 0} {$round < 3 && [touched_antennas $touched]} {incr round} {
         repair_antennas -iterations 1 -ratio_margin 10
         detailed_route -output_drc $reports/drc.rpt -verbose 1
     }
