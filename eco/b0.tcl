@@ -290,7 +290,8 @@ if {$global_routes} {
 }
 if {$detailed_routes} {
     detailed_route -output_drc $reports/drc.rpt -verbose 1
-    # antenna rounds on the nets that the ECO routed, as in A0's ECO round
+    # Antenna rounds are judged on the nets that B0 routed. A0's own leftovers are A0's, and diodes on them would be
+    # changes to nets that B0 leaves alone.
     proc touched_antennas {nets} {
         set count 0
         foreach net $nets {

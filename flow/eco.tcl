@@ -195,17 +195,8 @@ foreach net [$block getNets] {
 puts "[llength $touched] nets new or changed, $rewired of them lost their wires"
 global_route -end_incremental
 
-# Antenna rounds are judged on the nets that the round routed. The SRAM read-data nets break the flow's ratio on
-# every run, because the macro LEF gives their drivers no diffusion area, and would otherwise force a round each time.
-proc touched_antennas {nets} {
-    set count 0
-    foreach net $nets {
-        incr count [check_antennas -net $net]
-    }
-    return $count
-}
 detailed_route -output_drc $reports/drc.rpt -verbose 1
-for {set round 0} {$round < 2 && [touched_antennas $touched]} {incr round} {
+for {set round 0} {$round < 2 && [check_antennas -report_file $reports/antennas_$round.rpt]} {incr round} {
     repair_antennas -iterations 1 -ratio_margin 10
     detailed_route -output_drc $reports/drc.rpt -verbose 1
 }
