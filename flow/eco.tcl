@@ -196,7 +196,8 @@ puts "[llength $touched] nets new or changed, $rewired of them lost their wires"
 global_route -end_incremental
 
 detailed_route -output_drc $reports/drc.rpt -verbose 1
-for {set round 0} {$round < 2 && [check_antennas -report_file $reports/antennas_$round.rpt]} {incr round} {
+# one round: each costs a detailed route of the whole block, about 20 minutes
+for {set round 0} {$round < 1 && [check_antennas -report_file $reports/antennas_$round.rpt]} {incr round} {
     repair_antennas -iterations 1 -ratio_margin 10
     detailed_route -output_drc $reports/drc.rpt -verbose 1
 }
