@@ -143,3 +143,9 @@ check-floorplan-bad: place
 	grep -q '^FAIL u_mesh3 is at R0' $(FLOW_LOGS)/check_turned.log
 	grep -q '^FAIL coord_valid is on the west edge' $(FLOW_LOGS)/check_turned.log
 	@echo "check-floorplan-bad: both bad cases failed on their own faults, as they must"
+
+# layout picture of the final GDS, for runs/
+.PHONY: picture
+picture: final
+	$(PYTHON_EXE) flow/layout_gds_image.py $(FLOW_BUILD)/final/malekula_dce.gds $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp \
+	    $(FLOW_BUILD)/final/layout.png

@@ -1,0 +1,12 @@
+b0-budgets-1: do B0's port budgets bind in sign-off?
+=====================================================
+
+Two early runs of signoff/malekula_dce_b0.toml were made on the a0-cts-5 database (``signoff run ... --early``, -j 4), one with B0's functional constraints and one with A0's (``-D func_sdc=constraints/func.sdc``). B0's configuration lists coord_* at 6.67 ns in and out and axi_* inputs at 6.67 ns; the locked limits that it includes list coord_* at 4.85 ns and axi_* at 5.45 ns, and A0's constraints set exactly those.
+
+Both runs ended in SIGNOFF PARTIAL with every judged item passed, A0's constraints included:
+
+    pass input_delay/func: holds at 3 corners
+    pass output_delay/func: holds at 3 corners
+    pass unmatched: 0 tighter limits bind nothing (optional = true where only some variants have it)
+
+Sign-off binds, for each port, the first entry that names it, and the included locked entries come first, so B0's own entries bind nothing. The pending row b0_port_budgets starts with 'tool:' for this. The project's own check stands in: make check-b0-budgets reads each constraint file, has the timer write the port delays back, and holds every port that B0's entries name to them. On the a0-route-6 placement it passed B0's constraints (1 coord input, 178 coord outputs and 73 axi inputs against 6.67 ns) and, as check-b0-budgets-bad, failed A0's on every one of those 252 ports. CI runs both.

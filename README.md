@@ -1,34 +1,36 @@
 # Malekula-DCE
 
-Malekula-DCE is the dewarp context engine of an automotive surround-view ISP. It turns the warp meshes of eight views (four cameras, two views each, 1280x720 at 30 frames per second) into source coordinates for the neighbouring resampler, four a cycle, keeps the tags of the resampler's source cache, and swaps a view's context at every tile boundary. It is a flat sky130hd block at 82.5 MHz (ss, 1.60 V, 100 C) with eight SKY130 SRAM macros. Revision A0 is built here. Revision B0, an I/O ECO on the routed A0 database, has its scripts and configuration but has not been built.
+Malekula-DCE is the dewarp context engine of an automotive surround-view ISP. It turns the warp meshes of eight views (four cameras, two views each, 1280x720 at 30 frames per second) into source coordinates for the neighbouring resampler, four a cycle, keeps the tags of the resampler's source cache, and swaps a view's context at every tile boundary. It is a flat sky130hd block at 82.5 MHz (ss, 1.60 V, 100 C) with eight SKY130 SRAM macros. Revision A0 has the coordinate bus on the east edge. Revision B0, an I/O ECO on the routed A0 database, moves it to the north edge.
 
 ![A0 after routing](runs/a0_route/layout.png)
 
-The picture is the routed A0 of run a0-route-1 (met2, met3 and cell outlines), the last run that reached the end of the flow: the three rows of SRAM pairs in the west, their channels carrying the AXI and descriptor wiring, and the logic in the east.
+The picture is the routed A0 of run a0-route-6 (met2, met3 and cell outlines): the three rows of SRAM pairs in the west, their channels carrying the AXI and descriptor wiring, and the logic in the east. The B0 of run b0-dev-1 is in runs/b0/layout.png.
 
 ## Targets and results
 
-Neither revision is signed off. The RTL was frozen at commit 01be9e9, and the changes made after the freeze, each with its report as the reason, are listed in the Specification, section Changes after the freeze. The outline is fixed (section Die size). Figures of a0-route-1 come from the last whole sign-off run, on the RTL of the freeze and an earlier clock-tree structure (records in runs/, figures in runs/signoff.csv). The current flow (RTL a1ca4a4, flow 1a9a048) has reached global routing (a0-route-5); its figures use the flow's own parasitics, not sign-off's. Every figure that rests on the SRAMs is an estimate, since their models are typical only. B0 has not been built, so its column holds only its targets.
+Neither revision is signed off, and release 1.0 is not named. The RTL was frozen at commit 01be9e9, and the changes made after the freeze, each with its report as the reason, are listed in the Specification, section Changes after the freeze. The outline is fixed (section Die size). A0 figures come from the sign-off run of a0-route-6 (RTL a1ca4a4, flow 412812f through detailed routing and final), made on its database before the ECO stage, which the flow now runs between detailed routing and final (flow 433bc9d) and whose routing had not finished. B0 figures come from b0-dev-1, the B0 script run on that same A0 database, so they are a trial of the scripts and not the delivered B0. Records are in runs/, sign-off figures in runs/signoff.csv. Every figure that rests on the SRAMs is an estimate, since their models are typical only.
 
-| target | specification, A0 | A0 result | run, commit | B0 target | B0 result |
+| target | specification | A0 result | A0 run | B0 target | B0 result (b0-dev-1) |
 |---|---|---|---|---|---|
-| coordinates a cycle, tiles without a miss | 4 or more | 4.0 | bench, 9baa29b | as A0 | not built |
-| cycles of a context swap | 56 or less | 36 | bench, 9baa29b | as A0 | not built |
-| coordinates a cycle, eight views | 2.682 or more | 3.204 | bench test=workload, 9baa29b | as A0 | not built |
-| core clock at ss, setup | 12.121 ns, slack 0 or more | -2.597 ns after routing (a0-route-1); -0.089 ns at global route (a0-route-5) | a0-route-1, 4b378f6; a0-route-5, 1a9a048 | as A0 | not built |
-| hold at every corner | 0 ns or more | -0.296 ns at ss, -0.177 ns at ff (a0-route-1); +0.071 ns at ss at global route (a0-route-5) | a0-route-1; a0-route-5 | as A0 | not built |
-| clock gate ahead of its registers, ss | 0.6 ns or less | 0.543 ns worst, 0 of 2,039 over, placement parasitics | a0-cts-5, 1a9a048 | as A0 | not built |
-| clock-pin slew at tt | 150 ps | 2,138 pins over (a0-route-1); not measured since | a0-route-1 | as A0 | not built |
-| port registers from the clock mean | 0.5 ns | 28 of 391 over (a0-route-1); 0 over 0.45 ns with placement parasitics | a0-route-1; a0-cts-5 | as A0 | not built |
-| port budgets | A0: coord out 4.85 ns east, axi 5.45 ns in and out | as constrained | constraints/func.sdc | coord 6.67 ns north, axi in 6.67 ns | not built |
-| outline | 3:2 at 48%, die at most 5,645,300 um2 | die 2,909.97 x 1,939.98 um (5,645,284 um2) | flow/settings.tcl | same outline | not built |
-| routing layers | met1 to met4 | met1 to met4, router and DRC 0, LVS match, 5 antenna nets | a0-route-1 | as A0 | not built |
-| static IR drop | 2% a rail | 0.05% | a0-route-1 | as A0 | not built |
-| coverage | 90% lines and branches | 100% and 100% | function check, 9baa29b | as A0 | not built |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | function check, 9baa29b | as A0 | not built |
-| cells | about 35,000 planned; 39,769 with an area mapping (Specification, section Size); sign-off bar 105,000 (1.5 x 70,000) | 73,162 synthesised, mapped for delay | synthesis, a1ca4a4 | as A0 | not built |
-| ECO instances added, resized or moved | | | | 3% of A0's instances | not built |
-| clock arrival at every flip-flop, B0 against A0 | | | | within 10 ps at ss and ff | not built |
+| coordinates a cycle, tiles without a miss | 4 or more | 4.0 | a0-route-6 sign-off (bench) | as A0 | 4.0 |
+| cycles of a context swap | 56 or less | 36 | a0-route-6 sign-off (bench) | as A0 | 36 |
+| coordinates a cycle, eight views | 2.682 or more | 3.204 | a0-route-6 sign-off (bench) | as A0 | 3.204 |
+| setup at ss | 12.121 ns, slack 0 or more | -0.926 ns, 365 of 19,473 endpoints | a0-route-6 sign-off | as A0 | -0.922 ns, on A0's paths |
+| hold at every corner | 0 ns or more | -0.008 ns at ff, 5 endpoints | a0-route-6 sign-off | as A0 | -0.008 ns at ff |
+| port budgets | coord 4.85 ns east, axi 5.45 ns | as constrained, held by sign-off | constraints/func.sdc | coord 6.67 ns north, axi in 6.67 ns | held by make check-b0-budgets, since sign-off binds A0's entries (row b0_port_budgets); worst coord input slack +0.348 ns on the flow's extraction |
+| clock gate ahead of its registers, ss | 0.6 ns or less | 0.566 ns worst, 0 of 2,039 over | own check, flow's SPEF, a0-route-6 | as A0 | not run |
+| clock-pin slew at tt | 150 ps | 79 of 7,708 pins over, worst 317 ps | a0-route-6 sign-off | as A0 | as A0 |
+| port registers from the clock mean | 0.5 ns | 3 of 391 over, worst 0.554 ns | a0-route-6 sign-off | as A0 | 3 of 391, worst 0.543 ns |
+| slew, capacitance | 0.75 ns, Liberty's | 3,783 pins over slew at ss, 1 over capacitance | a0-route-6 sign-off | as A0 | 3,472 over slew at ss |
+| outline | 3:2 at 48%, die at most 5,645,300 um2 | die 2,909.97 x 1,939.98 um (5,645,284 um2) | a0-route-6 sign-off | same outline | frozen check passed |
+| routing, DRC, LVS, antennas | met1 to met4, clean | all pass | a0-route-6 sign-off | as A0 | all pass |
+| equivalence to the RTL | every register proved | equiv passes; rtl leaves 863 of 7,697 registers and 16 SRAM inputs | a0-route-6 sign-off | as A0 | as A0 |
+| static IR drop | 2% a rail | pass | a0-route-6 sign-off | as A0 | pass |
+| coverage | 90% lines and branches | pass (100% and 100% at 9baa29b) | a0-route-6 sign-off | as A0 | pass |
+| mutants | 26 of 30, 14 of 20 | pass (29 of 30, 16 of 20 at 9baa29b) | a0-route-6 sign-off | as A0 | pass |
+| cells | about 35,000 planned; 39,769 with an area mapping (Specification, section Size); sign-off bar 105,000 (1.5 x 70,000) | 73,154 synthesised, mapped for delay; cell area 725,414 um2 | a0-route-6 sign-off | as A0 | as A0 |
+| ECO instances added, resized or moved | | | | 3% of A0's instances (2,869 of 95,634) | 28 added, 3 resized, 2 moved, 0 removed: 31 |
+| clock arrival at every flip-flop and SRAM clock pin, B0 against A0 | | | | within 10 ps at ss and ff | ss: 69 of 7,724 over, worst +17.4 ps; ff: 0 over, worst +8.2 ps (fails) |
 
 ## Using the repository
 
@@ -36,7 +38,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/malekula_dce.toml --only lock,design,bench,coverage,mutants`, the four-state reset check and the scan flush on the placed netlist, synthesis and the flow through global placement with its checks (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies), `signoff run --early` on the placed database, and the floorplan check. Other targets are `make bench`, `make model` (the Murphi models of the tag protocol, outside CI), `make synth`, `make floorplan`, `make pins`, `make pdn`, `make global`, `make place`, `make report` `make cts` (the clock trees, outside CI), `make handoff` (the hand-off views of A0 and B0 from their final databases) and `make compare-clocks` (clock arrival of B0 against A0). Results go under build/, which may be a link to a cache folder.
+It runs `signoff run signoff/malekula_dce.toml --only lock,design,bench,coverage,mutants`, the four-state reset check and the scan flush on the placed netlist, synthesis and the flow through global placement with its checks (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies), `signoff run --early` of both configurations on the placed database, the floorplan check, and the B0 port-budget check with its bad case. Other targets are `make bench`, `make model` (the Murphi models of the tag protocol, outside CI), `make synth`, `make floorplan`, `make pins`, `make pdn`, `make global`, `make place`, `make report`, `make cts` (the clock trees, outside CI), `make eco` (the ECO round on the routed database), `make final`, `make picture` (the layout picture of the final GDS), `make b0` (the B0 ECO on A0's final database), `make signoff-b0`, `make handoff` (the hand-off views of A0 and B0 from their final databases) and `make compare-clocks` (clock arrival of B0 against A0). Results go under build/, which may be a link to a cache folder.
 
 The project needs the sign-off command `signoff` (version 1.6), OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, Verilator, Icarus Verilog, KLayout and the sky130A kit with its SRAM macros in `$PDK_ROOT`. `make model` installs the Debian package rumur.
 
@@ -55,13 +57,13 @@ The project needs the sign-off command `signoff` (version 1.6), OpenROAD, OpenRO
 
 ## Status
 
-`make signoff` builds to GDS (stages cts, hold, global_route, detail_route, final) and runs sign-off with the own checks: scan-flush, reset-x, check-clocks and check-outline, each with its bad case. No routed database of the current flow exists yet: detailed routing takes about 100 minutes at 8 threads before its antenna rounds, and the last run that reached it (a0-route-4) was stopped in its first antenna round because its clock structure was replaced. Open, as listed in signoff/pending:
+`make signoff` builds A0 to GDS (stages cts, hold, global_route, detail_route, eco, final), makes B0 from A0's final database (`make b0`, with its instance count printed), and runs sign-off on both configurations with the own checks: scan-flush, reset-x, check-clocks and check-outline with their bad cases on A0, check-clocks and check-outline on B0, check-b0-budgets and compare-clocks with their bad cases. Detailed routing takes about 100 minutes at 8 threads before its antenna rounds (3.7 hours with them in a0-route-6), so no run of `make signoff` as a whole from a clean checkout has been made. The ECO stage of the current flow has not yet reached a sign-off run. Open, as listed in signoff/pending:
 
-- rtl: 171 RTL registers without a partner in a0-route-1; the RTL after the freeze leaves 31 by the project's own count, not yet measured by sign-off.
-- antenna: 5 nets into u_mesh3 din0 in a0-route-1; every SRAM input now has a buffer beside its pin, not yet measured after routing.
-- slack: setup -2.597 ns and hold -0.296 ns in a0-route-1; -0.089 ns and +0.071 ns at global route in a0-route-5. The ECO round (flow/eco.tcl) has not run.
-- clocks and electrical: the a0-route-1 figures; a0-cts-5 has no port register outside 0.45 ns of the mean and 15 electrical violators after the tree.
-- record: runs/signoff.csv is from a0-route-1.
-- clock_gate_lead, clock_sram_order, clock_spef_names: the own clock check fails on the a0-route-4 structure and passes on a0-cts-5 at both corners; it has not run on a routed database of the current flow.
+- malekula_dce:rtl: 863 of 7,697 registers and 16 SRAM inputs not proved. The causes are found (unpacked arrays that synthesis joins and renumbers, and constant or duplicate registers), and a fix proved every register on a development build, but it has not been taken through layout.
+- malekula_dce:slack, clocks, electrical: setup -0.926 ns, hold -0.008 ns at ff, 79 clock pins over 150 ps at tt, 3 port registers over 0.5 ns and 3,783 slew violators at ss, all before the ECO stage. The flow extracts with typical rules where sign-off uses the kit's max rules at ss, so its repairs after routing aim short.
+- clock_sram_order: u_mesh2/u_macro/clk0 arrives 0.045 ns after its capture register at ss with the flow's SPEF.
+- b0_port_budgets (tool): sign-off binds the locked A0 port entries ahead of B0's own, so make check-b0-budgets holds B0's budgets.
+- b0_clock_arrival: 69 clock pins moved by more than 10 ps at ss in b0-dev-1, because the ECO's routing moves clock wires.
+- malekula_dce_b0:rtl, slack, clocks, electrical: A0's misses, and the unbuffered nets to the north coordinate pins.
 
-Finding R18 of the design review is fixed in the RTL for a burst outstanding at the disable (bench run test=restart); the interface rule that a view enabled again starts with tile (0, 0) stays, since a tile (0, 0) discarded behind another tile still loses its restart. Revision B0 is not built and release 1.0 is not named.
+Finding R18 of the design review is fixed in the RTL for a burst outstanding at the disable (bench run test=restart); the interface rule that a view enabled again starts with tile (0, 0) stays, since a tile (0, 0) discarded behind another tile still loses its restart. `make handoff` has run only on a clock-tree database. Release 1.0 is not named.
