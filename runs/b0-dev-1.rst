@@ -24,4 +24,4 @@ Slack is on the flow's extraction with B0's constraints. The block's own worst p
 
 Clock arrival against A0, each with its own SPEF (make compare-clocks): at ss 69 of 7,724 clock pins moved by more than 10 ps (worst +17.4 ps at u_mesh1/rd_data[14]), at ff none (worst +8.2 ps). The check fails. No clock cell changed cell or place, so the shift lies in the clock wires that detailed routing moved beside the ECO's nets; holding those wires during the ECO's routing is the open fix.
 
-Sign-off of signoff/malekula_dce_b0.toml on this B0 (-j 6, about 17 minutes): frozen (ports, clock tree, logic, outline), equiv, routing, LVS, antenna and the rest passed. It failed on A0's own misses (rtl, setup -0.922 ns, hold -0.008 ns at ff, 79 clock pins over 150 ps at tt, 3 port registers at 0.543 ns) and on slew, where 3,472 pins are over at ss, the worst on the moved outputs (coord_x[63] at 1.285 ns): the ECO's electrical repair does not buffer the long nets from the coordinate registers to the new pins.
+Sign-off of signoff/malekula_dce_b0.toml on this B0 (-j 6, about 36 minutes, excerpt in b0/signoff_checks.txt) ended in SIGNOFF FAIL with 26 checks passed: frozen (ports, clock tree, logic, outline), equiv, routing, DRC, LVS, antenna and the rest. It failed on A0's own misses (rtl, setup -0.922 ns, hold -0.008 ns at ff, 79 clock pins over 150 ps at tt, 3 port registers at 0.543 ns) and on slew, where 3,472 pins are over at ss, the worst on the moved outputs (coord_x[63] at 1.285 ns): the ECO's electrical repair does not buffer the long nets from the coordinate registers to the new pins.
