@@ -7,17 +7,7 @@ source [file join [file dirname [info script]] eco_lib.tcl]
 # mends the clock pins over the target at tt, repairs slew, setup and hold at ss on the ss parasitics, places new and
 # resized cells, and gives every changed net new guides; flow/eco_hold.tcl then repairs hold at ff and routes.
 load_stage route
-set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-foreach layer {met1 met2 met3 met4} adjustment $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+source [file join [file dirname [info script]] eco_session.tcl]
 
 # the extraction that flow/eco_clocks.tcl wrote from the same database, after the same renaming
 set reports $build/reports/eco
@@ -49,15 +39,6 @@ proc centre {iterms} {
         set sy [expr {$sy + $y}]
     }
     return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
-}
-proc sink_iterms {net} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend sinks $iterm
-        }
-    }
-    return $sinks
 }
 set slow [dict create]
 set listed [open $reports/clock_slew_tt.txt]
@@ -141,24 +122,6 @@ puts $summary "clock pins over $clock_slew_target ns at tt: [llength [concat {*}
 # stage judges them with placement parasitics, and leaves out the scan chain ends, and after routing 21 of a0-route-7's
 # 391 were out by up to 0.71 ns. A late register's clock gate or leaf buffer takes its clock from one level up the tree,
 # unless that brings another of its registers out early, and an early one's gets a clkbuf_2 in front of it.
-proc port_clock_pins {} {
-    set inputs {}
-    foreach port [all_inputs -no_clocks] {
-        if {[get_full_name $port] ni {scan_en test_mode}} {
-            lappend inputs $port
-        }
-    }
-    set points [get_fanout -from $inputs -endpoints_only -flat]
-    lappend points {*}[get_fanin -to [all_outputs] -startpoints_only -flat]
-    set pins [dict create]
-    foreach point $points {
-        if {![regexp {^(.*)/[^/]+$} [get_full_name $point] -> inst]} continue
-        set clock_pin [get_pins -quiet $inst/CLK]
-        if {$clock_pin eq "" || [string match *sdlclkp* [get_property [get_cells $inst] ref_name]]} continue
-        dict set pins [get_full_name $clock_pin] 1
-    }
-    return [dict keys $pins]
-}
 proc port_gaps {pins} {
     set means [dict create clk [mean_clock_arrival clk] lite_clk [mean_clock_arrival lite_clk]]
     set gaps [dict create]
@@ -168,14 +131,6 @@ proc port_gaps {pins} {
         dict set gaps $name [expr {[get_property $pin arrival_max_rise] - [dict get $means $clock]}]
     }
     return $gaps
-}
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
 }
 proc clock_input {inst} {
     set master [[$inst getMaster] getName]
@@ -251,14 +206,7 @@ puts $summary "[llength $port_pins] port registers, $outside more than $eco_port
 # scan free, the corner at which a0-route-1 missed it most, with the flow's margin; flow/eco_hold.tcl repairs it at
 # ff.
 # New nets have no extracted parasitics and are estimated, so slew and setup keep the margins of eco_settings.tcl.
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $hold_margin
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+eco_repair_at_ss
 puts $summary [slack_line repaired]
 
 eco_place_and_rewire $block $masters $before

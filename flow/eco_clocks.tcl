@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] eco_settings.tcl]
 source [file join [file dirname [info script]] extract.tcl]
 
-# clock pins over the slew target at tt, for the ECO round
+# clock pins over the slew target at tt, for the ECO round or the fix round
 # Sign-off holds every clock pin to 150 ps at tt, a corner that the flow's ss and ff sessions do not time. This session
 # extracts the routed database, times it at tt alone, and lists each clock pin over the target with the pin that
 # drives its net, for flow/eco.tcl to mend at ss. The routed database is extracted here at all three corners, after the
@@ -10,13 +10,13 @@ source [file join [file dirname [info script]] extract.tcl]
 read_liberty $cell_libs/sky130_fd_sc_hd__tt_025C_1v80.lib
 read_liberty $views/${sram_512}_TT_1p8V_25C.lib
 read_liberty $views/${sram_256}_TT_1p8V_25C.lib
-read_db [stage_db route]
+read_db [stage_db $eco_start]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-set reports $build/reports/eco
+set reports $eco_reports
 file mkdir $reports
 puts "[clean_names $block] names cleaned"
 foreach extracted {ss ff tt} {

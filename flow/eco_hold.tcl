@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] eco_settings.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
 
-# ECO round, second session: hold at ff, then routing
+# ECO round or fix round, last session: hold at ff, then routing
 # a0-route-6 missed hold at ff only (-0.008 ns, 5 endpoints on scan data pins), a corner that the ss session does not
 # time. This session loads the first session's database at ff alone, reads the routed database's ff extraction (the
 # first session's new nets are estimated), repairs hold with scan free, and routes every net that either session
@@ -10,19 +10,9 @@ source [file join [file dirname [info script]] eco_lib.tcl]
 if {$corner ne "ff"} {
     error "the ECO's hold session runs with FLOW_CORNER=ff"
 }
-load_stage eco_repair
-set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-foreach layer {met1 met2 met3 met4} adjustment $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-set reports $build/reports/eco
+load_stage ${eco_round}_repair
+source [file join [file dirname [info script]] eco_session.tcl]
+set reports $eco_reports
 read_spef $reports/route.ff.spef
 
 set summary [open $reports/slack.txt a]
@@ -50,4 +40,4 @@ check_antennas -report_file $reports/antennas.rpt
 check_placement -verbose
 global_connect
 close $summary
-save_stage eco
+save_stage $eco_round

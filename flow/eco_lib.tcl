@@ -95,3 +95,58 @@ proc eco_route {block drc_report} {
         puts "detailed routing stopped on DRT-1231, attempt $attempt: $cleared nets lost their wires"
     }
 }
+
+# sink pins of a net
+proc sink_iterms {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# clock pins of the registers on port paths, in the functional mode, scan inputs aside
+proc port_clock_pins {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_full_name $port] ni {scan_en test_mode}} {
+            lappend inputs $port
+        }
+    }
+    set points [get_fanout -from $inputs -endpoints_only -flat]
+    lappend points {*}[get_fanin -to [all_outputs] -startpoints_only -flat]
+    set pins [dict create]
+    foreach point $points {
+        if {![regexp {^(.*)/[^/]+$} [get_full_name $point] -> inst]} continue
+        set clock_pin [get_pins -quiet $inst/CLK]
+        if {$clock_pin eq "" || [string match *sdlclkp* [get_property [get_cells $inst] ref_name]]} continue
+        dict set pins [get_full_name $clock_pin] 1
+    }
+    return [dict keys $pins]
+}
+
+# the output pin that drives a net
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# the repair at ss of the ECO round and the fix round: slew with scan free, as at global route, setup in the functional
+# mode, then hold with scan free and slew again
+proc eco_repair_at_ss {} {
+    global eco_slew_margin eco_cap_margin eco_setup_margin hold_margin
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_timing -hold -hold_margin $hold_margin
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}

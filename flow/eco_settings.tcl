@@ -10,3 +10,22 @@ set eco_setup_margin 0.03
 # Port registers are held within this many ns of their clock's mean, against sign-off's 0.5 ns, since the moved clock
 # pins' new wires are estimated.
 set eco_port_window 0.4
+
+# Which round a session belongs to: the ECO round on the routed database (eco), or the fix round (eco_fix) on the ECO
+# round's routed result. Each round reads its start, writes its reports and saves its stages under its own names.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : "eco"}]
+set eco_start [dict get {eco route eco_fix eco} $eco_round]
+set eco_reports $build/reports/$eco_round
+
+# useful skew of the fix round (flow/eco_fix.tcl): the setup slack a late gate is brought to, the setup and hold slack
+# that its registers keep, how far after its clock's mean a register may move (sign-off allows 1.5 ns in the shift
+# mode, where every scan register counts as a port register), the least delay worth a cell, and the delay cells from
+# the shortest.
+set eco_skew_target 0.10
+set eco_skew_keep 0.15
+set eco_skew_spread 1.2
+set eco_skew_step 0.10
+set eco_skew_cells {
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+    sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
+}

@@ -24,8 +24,10 @@ FLOW_KEY_hold := $(call flow_key,flow/hold.tcl constraints/func.sdc $(FLOW_COMMO
 FLOW_KEY_global_route := $(call flow_key,flow/global_route.tcl constraints/func.sdc $(FLOW_COMMON),$(FLOW_KEY_hold))
 FLOW_KEY_detail_route := $(call flow_key,flow/detail_route.tcl $(FLOW_COMMON),$(FLOW_KEY_global_route))
 FLOW_KEY_eco := $(call flow_key,flow/eco_clocks.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_lib.tcl flow/eco_settings.tcl \
-    flow/extract.tcl constraints/func.sdc $(FLOW_COMMON),$(FLOW_KEY_detail_route))
-FLOW_KEY_final := $(call flow_key,flow/final.tcl flow/extract.tcl flow/stream.sh $(FLOW_COMMON),$(FLOW_KEY_eco))
+    flow/eco_session.tcl flow/extract.tcl constraints/func.sdc $(FLOW_COMMON),$(FLOW_KEY_detail_route))
+FLOW_KEY_eco_fix := $(call flow_key,flow/eco_clocks.tcl flow/eco_fix.tcl flow/eco_hold.tcl flow/eco_lib.tcl \
+    flow/eco_settings.tcl flow/eco_session.tcl flow/extract.tcl constraints/func.sdc $(FLOW_COMMON),$(FLOW_KEY_eco))
+FLOW_KEY_final := $(call flow_key,flow/final.tcl flow/extract.tcl flow/stream.sh $(FLOW_COMMON),$(FLOW_KEY_eco_fix))
 FLOW_KEY_report := $(call flow_key,flow/report.tcl flow/layout_image.py $(FLOW_COMMON),$(FLOW_KEY_place))
 FLOW_KEY_ci := $(call flow_key,flow/ci_check.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_COMMON),$(FLOW_KEY_global))
 flow_stamp = $(FLOW_STAMPS)/$(1).$(FLOW_KEY_$(1))
@@ -42,12 +44,13 @@ place: $(call flow_stamp,place)
 ci-place: $(call flow_stamp,ci)
 report: $(call flow_stamp,report)
 
-.PHONY: cts hold global_route detail_route eco final
+.PHONY: cts hold global_route detail_route eco eco_fix final
 cts: $(call flow_stamp,cts)
 hold: $(call flow_stamp,hold)
 global_route: $(call flow_stamp,global_route)
 detail_route: $(call flow_stamp,detail_route)
 eco: $(call flow_stamp,eco)
+eco_fix: $(call flow_stamp,eco_fix)
 final: $(call flow_stamp,final)
 
 # run-time copies of the SRAM views
@@ -102,6 +105,17 @@ $(call flow_stamp,eco): | $(call flow_stamp,detail_route)
 	    > $(FLOW_LOGS)/eco_hold.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_hold.log; exit 1)
 	touch $@
 
+# fix round on the ECO round's routed database: the same three sessions, with flow/eco_fix.tcl at ss
+$(call flow_stamp,eco_fix): | $(call flow_stamp,eco)
+	rm -f $(FLOW_STAMPS)/eco_fix.*
+	ECO_ROUND=eco_fix MACRO_VIEWS=$(FLOW_BUILD)/views $(call FLOW_TIME,eco_fix_clocks) $(FLOW_OPENROAD) \
+	    flow/eco_clocks.tcl > $(FLOW_LOGS)/eco_fix_clocks.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_fix_clocks.log; exit 1)
+	ECO_ROUND=eco_fix MACRO_VIEWS=$(FLOW_BUILD)/views $(call FLOW_TIME,eco_fix) $(FLOW_OPENROAD) flow/eco_fix.tcl \
+	    > $(FLOW_LOGS)/eco_fix.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_fix.log; exit 1)
+	ECO_ROUND=eco_fix FLOW_CORNER=ff MACRO_VIEWS=$(FLOW_BUILD)/views $(call FLOW_TIME,eco_fix_hold) $(FLOW_OPENROAD) \
+	    flow/eco_hold.tcl > $(FLOW_LOGS)/eco_fix_hold.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_fix_hold.log; exit 1)
+	touch $@
+
 # hold at the fast corner, with that corner alone loaded
 $(call flow_stamp,hold): | $(call flow_stamp,cts)
 	rm -f $(FLOW_STAMPS)/hold.*
@@ -110,9 +124,9 @@ $(call flow_stamp,hold): | $(call flow_stamp,cts)
 	touch $@
 
 # database, netlists, parasitics and GDS for sign-off and hand-off
-$(call flow_stamp,final): | $(call flow_stamp,eco)
+$(call flow_stamp,final): | $(call flow_stamp,eco_fix)
 	rm -f $(FLOW_STAMPS)/final.*
-	FINAL_STAGE=eco MACRO_VIEWS=$(FLOW_BUILD)/views $(call FLOW_TIME,final) $(FLOW_OPENROAD) flow/final.tcl \
+	FINAL_STAGE=eco_fix MACRO_VIEWS=$(FLOW_BUILD)/views $(call FLOW_TIME,final) $(FLOW_OPENROAD) flow/final.tcl \
 	    > $(FLOW_LOGS)/final.log 2>&1 || (tail -20 $(FLOW_LOGS)/final.log; exit 1)
 	FLOW_BUILD=$(FLOW_BUILD) $(call FLOW_TIME,stream) flow/stream.sh > $(FLOW_LOGS)/stream.log 2>&1 || \
 	    (tail -20 $(FLOW_LOGS)/stream.log; exit 1)
