@@ -65,3 +65,24 @@ handoff-a0 handoff-b0: views
 	        (tail -20 $(HANDOFF_BUILD)/logs/$(HANDOFF_REVISION)/model_$$corner.log; exit 1); \
 	done
 	@echo "handoff-$(HANDOFF_REVISION): views in $(HANDOFF_BUILD)/$(HANDOFF_REVISION)"
+
+# The annotation guard of the timing models must fail on a SPEF that lacks one routed net: the first net of A0's ss
+# SPEF is taken out, and the model session must stop on it and name a driver.
+.PHONY: handoff-model-bad
+handoff-model-bad: views
+	test -r $(HANDOFF_A0)/malekula_dce.ss.spef
+	mkdir -p $(HANDOFF_BUILD)/bad
+	awk '/^\*D_NET/ && !cut {skip = 1; cut = 1} !skip {print} skip && /^\*END/ {skip = 0}' \
+	    $(HANDOFF_A0)/malekula_dce.ss.spef > $(HANDOFF_BUILD)/bad/malekula_dce.ss.spef
+	test "$$(grep -c '^\*D_NET' $(HANDOFF_BUILD)/bad/malekula_dce.ss.spef)" -eq \
+	    "$$(( $$(grep -c '^\*D_NET' $(HANDOFF_A0)/malekula_dce.ss.spef) - 1 ))"
+	tclsh scripts/flatten_sdc.tcl $(HANDOFF_A0_CONSTRAINTS)/func.sdc $(HANDOFF_BUILD)/bad/func.sdc
+	grep -v '^set_driving_cell ' $(HANDOFF_BUILD)/bad/func.sdc > $(HANDOFF_BUILD)/bad/func_models.sdc
+	if HANDOFF_CORNER=ss_100C_1v60 HANDOFF_ODB=$(HANDOFF_A0)/malekula_dce.odb \
+	    HANDOFF_SPEF='$(HANDOFF_BUILD)/bad/malekula_dce.{corner}.spef' HANDOFF_SDC=$(HANDOFF_BUILD)/bad/func_models.sdc \
+	    HANDOFF_LIBERTY=$(HANDOFF_BUILD)/bad/malekula_dce.lib \
+	    $(HANDOFF_OPENROAD) scripts/timing_model.tcl > $(HANDOFF_BUILD)/bad/model.log 2>&1; then \
+	    echo "handoff-model-bad: the model was written from a SPEF that lacks a net"; exit 1; fi
+	grep -q 'the SPEF leaves 1 drivers with loads unannotated or annotated in part' $(HANDOFF_BUILD)/bad/model.log
+	test ! -e $(HANDOFF_BUILD)/bad/malekula_dce.lib
+	@echo "handoff-model-bad: the SPEF without one net stopped the model, as it must"
