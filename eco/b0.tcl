@@ -23,13 +23,35 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 foreach layer {met1 met2 met3 met4} adjustment $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set global_routes [grt::have_routes]
+# routes and parasitics of a routed start
+# A0's ECO round (flow/eco.tcl, flow/eco_hold.tcl) edited the netlist after the guides stored in A0's final database
+# were written, and those guides miss pins of nets that it changed: loaded as global routes they gave many EST-0026
+# warnings, and the repair stopped on one of those nets (RSZ-0074 on u_tags/_04849_, build/b0_a0r7b, first attempt). A
+# whole global route does not replace them: the 26Q2 global router routes only nets without wires (GlobalRouter::addNet,
+# initNetlist), and on a0r7b's final database it routed none ("Routed nets: 0", build/b0_fix_dbg/grt_whole.log). The
+# estimate that followed then held only the moved nets that the incremental router had routed; every other net, the
+# clock nets among them, was timed with pin capacitance alone (setup +2.385 ns, hold -0.559 ns at pins_moved in
+# build/b0_a0r7b against -0.760 and -0.065 ns on A0's extraction), and the repair stopped on a net that had no global
+# route (RSZ-0074 on u_tags/_14821_). On a routed start the stored guides are therefore never loaded as routes; global
+# routes are made for B0's nets alone (reroute, below), and every other net keeps A0's extraction.
 set detailed_routes [grt::have_detailed_route $block]
+set global_routes [expr {$detailed_routes || [grt::have_routes]}]
 puts "start $start: global routes $global_routes, detailed routes $detailed_routes"
+if {$detailed_routes && ![info exists ::env(B0_SPEF)]} {
+    error "a routed start needs A0's extraction of it in B0_SPEF: B0 estimates only the nets that it changes"
+}
 
 # parasitics of the start, from A0's own extraction when B0_SPEF names it
+# On a routed start the global routes are those of the nets that B0 changed, and only those have wires to estimate:
+# their estimate is written to a SPEF file and read over A0's extraction, so that every other net, the clock nets among
+# them, keeps A0's extracted parasitics. The resizer then estimates again each net that it edits, from its global route.
+set estimated_spef $b0/estimated.$corner.spef
 proc estimate {} {
-    if {$::global_routes} {
+    if {$::detailed_routes} {
+        estimate_parasitics -global_routing -spef_file $::estimated_spef
+        read_spef $::env(B0_SPEF)
+        read_spef $::estimated_spef
+    } elseif {$::global_routes} {
         estimate_parasitics -global_routing
     } else {
         estimate_parasitics -placement
@@ -366,33 +388,101 @@ foreach entry $order {
     $bterm connect $net
 }
 
+# global routes of the nets that B0 changed
 # The global router keeps the old route of a moved net, to the east edge, until its incremental round ends, and the
 # parasitics estimated from that route hid the long new wires from the repair. The round is closed here, so that the
 # moved nets are routed to their new pins before the estimate.
-if {$global_routes} {
-    global_route -end_incremental
-    global_route -start_incremental
+# On a routed start, closing the round takes the wires of every net that the round saw change, but routes again only
+# those whose pins moved to another gcell (GlobalRouter::updateDirtyNets in 26Q2): a net whose cell was resized in place
+# is left without wires and without a global route, and the resizer would stop on it when it builds its tree. A whole
+# global route then routes every net without wires, which on a routed start are the nets that B0 changed, each to every
+# pin it has; it also gives them their guides. The nets are then estimated again.
+# The whole route runs without its critical-net pass: that pass clears every net's parasitics and estimates them from
+# the partial routes, which on a routed start hold B0's nets alone, so it would rank nets on timing without A0's wires.
+# In b0_fix1 it also gave 1001 EST-0350 warnings (missing route to pins of A0's nets) in the last whole route.
+proc unwired_nets {} {
+    set count 0
+    foreach net [$::block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
+            incr count
+        }
+    }
+    return $count
 }
 
-estimate
+proc reroute {} {
+    if {$::global_routes} {
+        global_route -end_incremental
+        if {$::detailed_routes} {
+            puts "global route of [unwired_nets] nets without wires"
+            global_route -congestion_iterations 30 -critical_nets_percentage 0
+        }
+        global_route -start_incremental
+    }
+    estimate
+}
+
+reroute
 slack_line pins_moved
+
+proc changed_nets {} {
+    set names {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {![dict exists $::start_pins $name] || [dict get $::start_pins $name] ne [net_pins $net]} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+
+# repairs confined to B0's nets
+# A repair acts on the nets named, every other net held, and on the cells that those nets reach, every other cell held.
+# On a routed start only B0's nets have global routes to build the resizer's trees from, and every other net is timed
+# on A0's extraction, where A0's own paths miss setup (-0.760 ns on a0r7b); holding the cells that no B0 net reaches
+# keeps the timing repair from resizing A0's logic for them. A held cell's input nets are all held, so the resizer is
+# never asked to put a buffer in front of it.
+proc repair_held {names script} {
+    set held {}
+    set reached [dict create]
+    foreach net [$::block getNets] {
+        if {[dict exists $names [$net getName]]} {
+            foreach iterm [$net getITerms] {
+                dict set reached [[$iterm getInst] getName] 1
+            }
+        } elseif {![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    foreach inst [$::block getInsts] {
+        if {![dict exists $reached [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    puts "repair on [dict size $names] nets and [dict size $reached] cells, [llength $held] nets and cells held"
+    catch {uplevel #0 $script} message options
+    foreach object $held {
+        $object setDoNotTouch 0
+    }
+    return -options $options $message
+}
+
+proc name_set {names} {
+    set set [dict create]
+    foreach name $names {
+        dict set set $name 1
+    }
+    return $set
+}
 
 # coordinate nets
 # Their wires are estimated until B0's own extraction, so they are repaired with the flow's margins for global-route
 # parasitics, every other net held.
 proc repair_alone {names} {
-    global route_slew_margin route_cap_margin
-    set bystanders {}
-    foreach net [$::block getNets] {
-        if {![dict exists $names [$net getName]] && ![$net isDoNotTouch]} {
-            $net setDoNotTouch 1
-            lappend bystanders $net
-        }
-    }
-    repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-    foreach net $bystanders {
-        $net setDoNotTouch 0
-    }
+    repair_held $names {repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin}
 }
 
 set coordinate_nets [dict create]
@@ -402,11 +492,15 @@ foreach entry $order {
 repair_alone $coordinate_nets
 
 # timing repair, new and resized cells only
-repair_design
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# The repair acts on the nets that B0 has changed so far, each given a global route first.
+reroute
+repair_held [name_set [changed_nets]] {
+    repair_design
+    repair_timing -setup -repair_tns 100 -skip_buffer_removal
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_timing -hold -hold_margin $hold_margin
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
 
 # legal placement
 # Every start cell that kept its master is locked, so only new and resized cells move.
@@ -427,27 +521,13 @@ proc legalize {} {
 }
 legalize
 
-proc changed_nets {} {
-    set names {}
-    foreach net [$::block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set name [$net getName]
-        if {![dict exists $::start_pins $name] || [dict get $::start_pins $name] ne [net_pins $net]} {
-            lappend names $name
-        }
-    }
-    return $names
-}
-
 # second repair on the final guides
 # The incremental route lengthens some repaired nets, as in A0's global routing. On a0-route-7's global-route database
 # it left 27 coordinate pins up to 0.50 ns, over the margin's 0.45 ns, so every net that B0 changed is repaired once
 # more, alone, on its final guides.
 if {$global_routes} {
-    global_route -end_incremental
-    estimate
-    global_route -start_incremental
-    repair_alone [dict create {*}[concat {*}[lmap name [changed_nets] {list $name 1}]]]
+    reroute
+    repair_alone [name_set [changed_nets]]
     legalize
 }
 
@@ -468,6 +548,12 @@ foreach name $touched {
 puts "[llength $touched] nets new or changed, $rewired of them still had wires and lost them here"
 if {$global_routes} {
     global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+    # The incremental round leaves the nets that it saw change in place without guides of this netlist; a whole route
+    # of the nets without wires, every net that B0 changed, gives each of them guides to all its pins.
+    if {$detailed_routes} {
+        puts "global route of [unwired_nets] nets without wires"
+        global_route -congestion_iterations 30 -critical_nets_percentage 0 -congestion_report_file $reports/congestion.rpt
+    }
 }
 if {$detailed_routes} {
     # The detailed router moves ROUTED wires of untouched nets that are in its way, which moved clock arrivals in
