@@ -235,6 +235,8 @@ The SRAM clock pins take ``clk`` ungated and must not arrive later than their ca
 
 The block is flat, so its timing is flat: every path is timed in one netlist from pin to pin, with no timing model of a partition in between. The clock trees are built after placement at ss alone, and hold is repaired at ff in a session of its own, because with both corners loaded a generated clock's latency mixes them. Sign-off holds the registers on port paths to within 0.5 ns of their clock's mean arrival, and the clock-tree stage moves the clock pins of those registers and their clock gates toward that mean.
 
+A gate's lead is a cost to its own enable, which must arrive a lead earlier than a flip-flop's data would. On the routed database of run a0-route-7, after its ECO round, 264 of the 275 endpoints that missed setup were gate enables behind the tag unit's row-select logic. After the ECO round, the fix round (flow/eco_fix.tcl) therefore puts a delay cell (sky130_fd_sc_hd__clkbuf_2 or clkdlybuf4s15, 18, 25 or 50) in front of such a gate's clock pin where the gate's own flip-flops can take the later clock (useful skew): every path out of them keeps 0.15 ns of setup slack, every path into them and into the enable keeps 0.15 ns of hold slack at ss with scan free, no register on a port path is among them, and none moves past 1.2 ns after its clock's mean, against sign-off's 1.5 ns in the ``shift`` mode. Hold at ff is repaired after it. The record of run a0-route-7 gives the gates delayed and the result.
+
 Resets
 ------
 

@@ -8,10 +8,14 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 estimate_parasitics -placement
 
-# latest register clock net
+# latest register clock net of a buffer, not of a clock gate
+# A gate's net would put the macro's pin and wire on that gate's own registers, and a second fault (the gate's lead)
+# would come with the planted one: on a0-route-7 after its fix round the latest register was behind a delayed gate.
 set latest ""
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     if {[string match *u_macro* [get_full_name $pin]]} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[get_property $driver lib_pin_name] eq "GCLK"} continue
     set time [get_property $pin arrival_max_rise]
     if {$latest eq "" || $time > [lindex $latest 1]} {
         set latest [list $pin $time]
