@@ -77,6 +77,90 @@ Nets new or changed                            176 (130 lost their wires)
 
 The second session, at ff on the ff extraction, found 97 hold endpoints and inserted 34 hold buffers (68 nets new or changed). Detailed routing of the changed nets started from 10,058 violations, since the moved clock pins and the clock edits reroute long wires, and reached 0 after about 55 minutes. The antenna check then found 345 nets over the ratio (the 338 of detailed routing and 7 of the round), and the first antenna round placed 748 diodes.
 
-The first antenna round's routing started from 7,611 violations and was at 13 after about 70 minutes, when the session's time ran out and the run was stopped (10:33 UTC). The ECO database, the final stage and a sign-off run of it were therefore not reached. Not run on this run: the final stage, sign-off's full run, the own clock, outline and scan checks on the final database, the layout picture, and B0.
+The first antenna round's routing started from 21,439 violations (7,611 at the third iteration) and reached 0; the antenna check then found 21 nets, and two more rounds placed 35 and 6 diodes, each followed by routing to 0 violations, with 0 antenna violations at the end (790 diodes in the round in all). The session took 12,962 s (3.6 hours), of which routing and the antenna rounds were nearly all; it ended at 11:38 UTC, after the earlier version of this record had called it stopped. The final stage (91 s) and the GDS (12 s) followed with the commands of flow/flow.mk.
 
-What the record shows for the next run: the ECO round's routing, not the repairs, is the time (about 55 minutes for 244 changed nets and 70 and more for the first antenna round). The moved clock drivers of the port registers and the split gates reroute long clock wires, and the diodes of the antenna round move neighbouring cells. The clock-tree stage should centre the port registers on sign-off's mean and count the chain ends, so that the ECO round moves few clock pins, once its remaining misses on the u_tags valid bits are mended.
+Sign-off after the ECO round
+----------------------------
+
+Sign-off ran in full on build folder a0r7b's final database (``signoff run signoff/malekula_dce.toml -j 8``, 22 minutes). Excerpt: runs/a0_route_7/signoff_eco.txt.
+
+=========================================== =======================================================
+Figure, sign-off                             a0-route-7 after the ECO round
+=========================================== =======================================================
+Setup at ss, func, ns                        -0.760 (275 of 19,540 endpoints, TNS -84.19)
+Hold at ss / tt / ff, ns                     -0.065 / -0.159 / -0.124 (1, 3 and 9 endpoints)
+Slew violators at ss / tt / ff (pins)        31 / 8 / 2, worst 4.496 ns at ss (net of wire28032)
+Capacitance violators                        1 (wire28032/X, 242.6 fF against 81.49 fF at ss)
+Clock pins over 150 ps at tt                 8 of 7,708, worst 270.8 ps (u_regs/ev_q[6])
+Port registers over 0.5 ns from the mean     0 of 391 (worst 0.385 ns)
+DRC                                          1 npc.2 at (2579.30, 474.90)
+Other checks                                 25 passed; record failed (cell area 768,970 um2 against the 725,414 recorded for a0-route-6)
+=========================================== =======================================================
+
+The own checks on the same database: scan-flush, reset-x, check-outline and their bad cases passed; check-clocks failed, since the leaf buffer ``clkbuf_leaf_473_clk`` drove nothing after the ECO round moved the one clock gate on its net up the tree, so its net had no wires and no parasitics; check-clocks-bad failed with it, since its planted fault was no longer the only one.
+
+The causes, read from the reports and the logs:
+
+- Setup. 264 of the 275 endpoints are clock-gate enables (172 gates of the tag unit's lane stages, 49 of the interpolator's lanes, 41 of the coordinate output's skid stage and 2 of the tag unit's flags). The gate takes its clock one level above its registers, so the enable of a tag-unit row select meets a capture edge about 1.2 ns before the registers that launched it: on the worst path the launch clock reaches ``u_tags/g_row[8].source[1]`` at 5.09 ns and the capture clock the gate at 3.54 ns. The ECO round's repair read +0.010 ns, but it ran with no parasitics source (the log's EST-0027, "no estimated parasitics. Using wire load models"), so the nets that it made or changed were timed without wires.
+- Slew and capacitance. The ECO round's slew repair put one buffer, ``wire28032``, on the net to ``u_tagsnap0`` din0[24], sized for that net without wires: routed, it drives 242.6 fF.
+- Clock slew. The 8 pins are behind four far buffers of the round (clkbuf_8), at 148 to 271 ps on the flow's tt extraction.
+- npc.2. An o21ai_0 (``u_regs/_4724_``) abuts an and2_0 (``u_regs/_4719_``) on its right; both are where the placement stage put them.
+- Hold. Scan data pins of ``u_miss_link`` and ``u_regs`` registers (worst ``u_miss_link/miss_valid`` at tt); the round's hold repair at ff had read +0.051 ns on its own timing, in which its new nets had no wires.
+
+Fix round
+---------
+
+The fix round (flow/eco_fix.tcl, ``make eco_fix``, commit 2667547) runs after the ECO round, with the same three sessions: extraction of each corner and the clock-pin list at tt (flow/eco_clocks.tcl on the ECO database), the repair at ss (flow/eco_fix.tcl), and hold at ff with routing and antenna rounds (flow/eco_hold.tcl). At ss it:
+
+- removes a buffer whose output net has no load (the tree builder's dummy loads, which have no output net, stay);
+- moves ``u_regs/_4724_`` one site left into the filler gap, where that pair still abuts;
+- gives each clock driver of a pin over 140 ps at tt the next larger size of its kind;
+- delays the clock of each clock gate whose enable misses setup, or whose registers' inputs miss it, by a delay cell in front of its clock pin (useful skew), where every path out of its registers keeps 0.15 ns of setup slack, every path into them and into the enable keeps 0.15 ns of hold slack at ss with scan free, none of them is a port register, and none moves past 1.2 ns after the clock's mean; the cell is the shortest of clkbuf_2 and clkdlybuf4s15, 18, 25 and 50 that brings the gate to +0.10 ns, or the longest that fits, in up to three passes;
+- then repairs slew, setup and hold with every net that it made or changed estimated from placement and every other net on the extraction (``estimate_parasitics -placement`` before ``read_spef``), which the ECO round lacked.
+
+The round ran on build folder a0r7b's ECO database with the commands of flow/flow.mk at 8 threads (the ss session at 4), with the flow of commit 2667547; the scripts were then only refactored (shared set-up in flow/eco_session.tcl), with no change to what they do.
+
+============================================= ===================================
+Fix round, the flow's extraction               Figure
+============================================= ===================================
+Setup and hold at ss before                    -0.760 ns (TNS -84.189), -0.065 ns
+Buffers without a load removed                 1 (clkbuf_leaf_473_clk)
+npc.2 pair                                     u_regs/_4724_ moved one site left
+Clock drivers upsized for tt slew              4 far buffers, clkbuf_8 to clkbuf_16
+Useful skew, passes 0 / 1 / 2                  245 / 146 / 22 delay cells (413 on 271 gates)
+Setup at ss after the skew                     -0.557 ns (TNS -12.177)
+Repair at ss                                   14 and 10 slew violations, 3 buffers; 3 resized and 2 buffers for setup
+Setup and hold at ss after                     +0.034 ns, +0.074 ns
+Hold at ff before and after                    -0.089 ns, 239 endpoints; +0.050 ns with 222 hold buffers
+Nets new or changed                            558 at ss (140 lost their wires), 439 at ff (215)
+Routing                                        13,092 violations at the first iteration, 0 at the end
+Antenna rounds                                 3: 32, 8 and 1 diodes, 0 violations at the end
+Session times                                  112 s, 372 s and 7,705 s (routing nearly all)
+============================================= ===================================
+
+Sign-off after the fix round
+----------------------------
+
+Sign-off ran in full on the final database of the fix round (``signoff run signoff/malekula_dce.toml -j 8``; build folder a0r7b, sign-off folder a0r7c), beside the B0 script's runs, so its time says little. Excerpt: runs/a0_route_7/signoff_fix.txt.
+
+=========================================== ====================================== ===========================================
+Figure, sign-off                             a0-route-7 after the ECO round         a0-route-7 after the fix round
+=========================================== ====================================== ===========================================
+Setup at ss, func, ns                        -0.760 (275 endpoints, TNS -84.19)     -0.207 (15 of 19,540 endpoints, TNS -1.764)
+Hold at ss / tt / ff, ns                     -0.065 / -0.159 / -0.124               met at every corner
+Slew violators at ss / tt / ff (pins)        31 / 8 / 2                             30 / 4 / 0, worst 1.345 ns at ss
+Capacitance violators                        1                                      0
+Clock pins over 150 ps at tt                 8, worst 270.8 ps                      6, worst 170.3 ps
+Port registers over 0.5 ns from the mean     0                                      0
+DRC                                          1 npc.2                                0; record failed (figures moved from a0-route-6's)
+=========================================== ====================================== ===========================================
+
+The own checks on the same database: scan-flush, reset-x, check-clocks, check-outline and the bad cases of scan-flush, reset-x and check-outline passed. check-clocks-bad failed at first, since its planted fault, u_mesh3's clk1 moved onto the net of the latest register, now landed on the net of a delayed gate and brought that gate's lead to 1.392 ns as a second fault; the case now takes the latest register on a buffer's net, and then failed at both corners on its own fault alone, as it must.
+
+What is left, read from the reports:
+
+- Setup, -0.207 ns on 15 endpoints: the enables of the tag unit's lane-stage gates (worst ``u_tags_g_lane_stage_1__u_gate_u_cell_clone_48``), fed by the row-select logic from ``u_tags/g_row[8].source[1]`` through a chain of buf_16 on the stall fanout. These gates had no room: paths out of their own registers have less than the 0.15 ns that the skew keeps.
+- Slew, 30 pins at ss: the net of ``u_tags/g_lane_stage[1].row_sel[78]`` (a flip-flop output at 1.297 ns, its loads at up to 1.345 ns), ``rebuffer28091`` (1.060 ns) and the input buffers of ``u_tagsnap0`` din0[4] (0.917 ns) and ``u_mesh2`` din0[0] (0.841 ns). The fix round's slew repair found 14 violations on its timing and these were not among those it mended; the cause is not yet read.
+- Clock slew at tt, 6 pins at up to 170.3 ps: behind the far buffers that the fix round upsized to clkbuf_16, which took the worst from 270.8 ps; the pins are far from the buffer, so a larger size does not reach them.
+
+Another fix round would cost about two hours of routing and the antenna rounds, which this session had no room for after the B0 run and the hand-off, so A0 stops here with those misses in signoff/pending.
