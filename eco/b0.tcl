@@ -546,169 +546,6 @@ foreach name $touched {
     }
 }
 puts "[llength $touched] nets new or changed, $rewired of them still had wires and lost them here"
-# keep-outs beside the clock wires
-# B0's clock arrivals moved through coupling alone: every clock net's resistor network is the same in A0's and B0's
-# extraction. In build/b0_fix2 (ss) clknet_leaf_281_clk gained 8.6 fF, 8.9 fF of it from coord_y[58], which ran
-# 115 um on met2 on the track next to the clock wire; over the 103 pairs of a clock net and a net whose coupling to it
-# grew by more than 0.1 fF, B0's wires ran beside clock wires for 467 um on met2 at the next track and 305 um at the
-# second, 89 um on met3 and 23 um on met4 at the next track, and 42 um on met1. Each straight clock wire on met2 to met4
-# in its layer's direction therefore gets an obstruction over the tracks beside it for the global and detailed routing
-# of B0's nets, so that a new wire keeps clock_keepout_tracks free tracks from it; the clock wires and A0's other wires
-# are FIXED by then, and the router does not check a fixed shape against an obstruction. met1 is left out: the cells'
-# pins are on li1 and are reached through met1, and a keep-out there covers the pins of the cells beside a clock wire.
-# The ends of each wire, where it meets its vias and pins, are left open for pin access of the cells next to it.
-# With one track (build/b0_cc4) routing ended at 0 violations and 102 clock pins still moved by over 10 ps at ss (worst
-# 19.4 ps, against 270 and 26.2 ps in b0_fix2): clknet_leaf_281_clk still gained 6.5 fF, 4.6 fF of it from coord_x[25]
-# at the second met2 track for 115 um and 3.6 fF from coord_last on met3 and met4 over it. Two tracks (b0_cc2, b0_cc3)
-# left one routing violation; B0_CLOCK_KEEPOUT_TRACKS sets the number for a trial.
-set clock_keepout_tracks [expr {[info exists ::env(B0_CLOCK_KEEPOUT_TRACKS)] ? $::env(B0_CLOCK_KEEPOUT_TRACKS) : 1}]
-set clock_keepout_layers {met2 met3 met4}
-set clock_keepout_min_run [dbu 3.0]
-set clock_keepout_trim [dbu 1.0]
-
-# straight wire pieces of a net, {layer x0 y0 x1 y1} each
-proc wire_segments {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return {}
-    }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set segments {}
-    set layer NULL
-    set last {}
-    for {set op [$decoder next]} {$op != 12} {set op [$decoder next]} {
-        switch $op {
-            0 - 1 - 2 - 3 {
-                set layer [$decoder getLayer]
-                set last {}
-            }
-            4 - 5 {
-                set point [lrange [expr {$op == 4 ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
-                if {[llength $last] && $point ne $last} {
-                    lappend segments [list $layer {*}$last {*}$point]
-                }
-                set last $point
-            }
-            6 - 7 {
-                set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
-                set bottom [$via getBottomLayer]
-                set layer [expr {$layer eq $bottom ? [$via getTopLayer] : $bottom}]
-            }
-        }
-    }
-    $decoder -delete
-    return $segments
-}
-
-proc clock_keepouts {nets} {
-    set die [$::block getDieArea]
-    set made {}
-    foreach net $nets {
-        foreach segment [wire_segments $net] {
-            lassign $segment layer x0 y0 x1 y1
-            if {[$layer getName] ni $::clock_keepout_layers} continue
-            set horizontal [expr {$y0 == $y1}]
-            if {$horizontal != ([$layer getDirection] eq "HORIZONTAL")} continue
-            if {abs($x1 - $x0) + abs($y1 - $y0) < $::clock_keepout_min_run} continue
-            set half [expr {$::clock_keepout_tracks * [$layer getPitch] + [$layer getWidth] / 2}]
-            set trim $::clock_keepout_trim
-            if {$horizontal} {
-                set box [list [expr {min($x0, $x1) + $trim}] [expr {$y0 - $half}] [expr {max($x0, $x1) - $trim}] \
-                    [expr {$y0 + $half}]]
-            } else {
-                set box [list [expr {$x0 - $half}] [expr {min($y0, $y1) + $trim}] [expr {$x0 + $half}] \
-                    [expr {max($y0, $y1) - $trim}]]
-            }
-            lassign $box bx0 by0 bx1 by1
-            set box [list [expr {max($bx0, [$die xMin])}] [expr {max($by0, [$die yMin])}] \
-                [expr {min($bx1, [$die xMax])}] [expr {min($by1, [$die yMax])}]]
-            lappend made [odb::dbObstruction_create $::block $layer {*}$box]
-        }
-    }
-    return $made
-}
-
-# nets and boxes (dbu) of the detailed router's violation report
-proc drc_markers {file} {
-    set markers {}
-    if {![file readable $file]} {
-        return $markers
-    }
-    set channel [open $file]
-    set nets {}
-    while {[gets $channel line] >= 0} {
-        if {[regexp {^\s*srcs:} $line]} {
-            set nets [lmap {match name} [regexp -all -inline {net:(\S+)} $line] {set name}]
-        } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
-            lappend markers [list $nets [lmap value [list $x0 $y0 $x1 $y1] {dbu $value}]]
-            set nets {}
-        }
-    }
-    close $channel
-    if {![llength $markers] && [file size $file] > 0} {
-        error "no violation could be read from $file"
-    }
-    return $markers
-}
-
-proc release_for {markers} {
-    set released {}
-    set boxes {}
-    foreach marker $markers {
-        lassign $marker names box
-        lappend boxes $box
-        foreach name $names {
-            set net [$::block findNet $name]
-            if {$net eq "NULL" || [dict exists $::clock_nets $name] || $net ni $::held_wires || $net in $released} continue
-            set_wire_type $net ROUTED
-            lappend released $net
-        }
-    }
-    set kept {}
-    set removed 0
-    set margin [dbu 5.0]
-    foreach obstruction $::keepouts {
-        set bbox [$obstruction getBBox]
-        set hit 0
-        foreach box $boxes {
-            lassign $box x0 y0 x1 y1
-            if {[$bbox xMin] <= $x1 + $margin && [$bbox xMax] >= $x0 - $margin && [$bbox yMin] <= $y1 + $margin && \
-                [$bbox yMax] >= $y0 - $margin} {
-                set hit 1
-                break
-            }
-        }
-        if {$hit} {
-            odb::dbObstruction_destroy $obstruction
-            incr removed
-        } else {
-            lappend kept $obstruction
-        }
-    }
-    set ::keepouts $kept
-    return [list $released $removed]
-}
-
-set keepouts {}
-set held_wires {}
-if {$detailed_routes} {
-    # The detailed router moves ROUTED wires of untouched nets that are in its way, which moved clock arrivals in
-    # b0-dev-1, and leaves a net alone whose paths are FIXED. In build/b0_fix2, with only the clock wires FIXED, it
-    # rerouted about 28 of A0's other signal nets, some of them beside clock wires. Every net that still has wires here
-    # is one that B0 did not change, so all of them are written as FIXED for the routing and antenna rounds, and only
-    # B0's nets are routed. Setting the net's own wire type does not reach its paths.
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        set_wire_type $net FIXED
-        lappend held_wires $net
-    }
-    if {$clock_keepout_tracks > 0} {
-        set keepouts [clock_keepouts [dict values $clock_nets]]
-    }
-    puts "[llength $held_wires] nets held FIXED, [llength $keepouts] keep-outs of $clock_keepout_tracks tracks beside\
-        the wires of [dict size $clock_nets] clock nets"
-}
 if {$global_routes} {
     global_route -end_incremental -congestion_report_file $reports/congestion.rpt
     # The incremental round leaves the nets that it saw change in place without guides of this netlist; a whole route
@@ -719,19 +556,13 @@ if {$global_routes} {
     }
 }
 if {$detailed_routes} {
-    detailed_route -output_drc $reports/drc.rpt -verbose 1
-    # Where B0's nets cannot be routed against A0's FIXED wires and the keep-outs, the A0 nets named in the router's
-    # violations, clock nets excepted, are written as ROUTED again, the keep-outs within 5 um of each violation are
-    # taken off, and the router runs once more on what is left. Only those nets of A0 may then move. With keep-outs of
-    # two tracks (build/b0_cc3) the first route left one short, between B0's u_coord_out/_0162_ and coord_x[21] on
-    # met1 at (2879.30, 1440.00) um; this step has not yet run to its end in any build.
-    set violations [drc_markers $reports/drc.rpt]
-    if {[llength $violations]} {
-        set released [release_for $violations]
-        puts "[llength $violations] routing violations against held wires: [llength [lindex $released 0]] A0 nets\
-            released, [lindex $released 1] keep-outs taken off"
-        detailed_route -output_drc $reports/drc.rpt -verbose 1
+    # The detailed router moves ROUTED wires of untouched nets that are in its way, which moved clock arrivals in
+    # b0-dev-1, and leaves a net alone whose paths are FIXED. The clock wires are therefore written as FIXED for the
+    # routing and antenna rounds. Setting the net's own wire type does not reach its paths.
+    foreach net [dict values $clock_nets] {
+        set_wire_type $net FIXED
     }
+    detailed_route -output_drc $reports/drc.rpt -verbose 1
     # Antenna rounds are judged and repaired on the nets that B0 routed. A0's own leftovers are A0's, and diodes on
     # them would be changes to nets that B0 leaves alone. repair_antennas takes every net with wires that is not
     # special, so every other net is marked special for the repair and cleared after it. From a0-route-7's routed
@@ -758,10 +589,7 @@ if {$detailed_routes} {
         }
         detailed_route -output_drc $reports/drc.rpt -verbose 1
     }
-    foreach obstruction $keepouts {
-        odb::dbObstruction_destroy $obstruction
-    }
-    foreach net $held_wires {
+    foreach net [dict values $clock_nets] {
         set_wire_type $net ROUTED
     }
     check_antennas -report_file $reports/antennas.rpt

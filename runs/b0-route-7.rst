@@ -42,4 +42,4 @@ Sign-off of signoff/malekula_dce_b0.toml on this B0 (``-j 8 -D flow=build/a0r7b 
 A trial after it
 ----------------
 
-eco/b0.tcl of commit 1d46b71, which holds every A0 wire FIXED and keeps B0's wires one track off straight clock wires on met2 to met4 while it routes, ran on the same A0 in build folder b0_a0r7d (1,660 s): coord in +0.746, coord out +2.207, axi in +0.855 ns, 195 of 2,921 instances changed, and 163 clock pins over 10 ps at ss by the script's own count (worst 22.5 ps, against 278 and 31.5 ps in b0-route-7). Its make compare-clocks and a sign-off run of the routing and frozen checks are in the closing note of this work, not here; the full sign-off of it was not run.
+eco/b0.tcl of commit 1d46b71, which holds every A0 wire FIXED and keeps B0's wires one track off straight clock wires on met2 to met4 while it routes, ran on the same A0 in build folder b0_a0r7d (1,660 s): coord in +0.746, coord out +2.207, axi in +0.855 ns, 195 of 2,921 instances changed, and 163 clock pins over 10 ps at ss by the script's own count (worst 22.5 ps, against 278 and 31.5 ps in b0-route-7); make compare-clocks read 161 of 7,724 over 10 ps at ss (worst +21.4 ps) and none at ff (worst +6.2 ps). Sign-off's routing and frozen checks on it (``--only routing,frozen -j 6``) passed frozen and failed routing: 30 met1 shorts, 1 met1 spacing error and 1 open net (``u_coord_out/net24963``), most of them between B0's nets and A0 wires held FIXED, while the detailed router had counted 0. So the router does not check its own wires against FIXED ones here, which is also the likely cause of b0-route-7's 2 shorts with the FIXED clock wires. The change was reverted, and eco/b0.tcl is again that of 2638ebe, which made b0-route-7.
