@@ -10,3 +10,14 @@ Both runs ended in SIGNOFF PARTIAL with every judged item passed, A0's constrain
     pass unmatched: 0 tighter limits bind nothing (optional = true where only some variants have it)
 
 Sign-off binds, for each port, the first entry that names it, and the included locked entries come first, so B0's own entries bind nothing. The pending row b0_port_budgets starts with 'tool:' for this. The project's own check stands in: make check-b0-budgets reads each constraint file, has the timer write the port delays back, and holds every port that B0's entries name to them. On the a0-route-6 placement it passed B0's constraints (1 coord input, 178 coord outputs and 73 axi inputs against 6.67 ns) and, as check-b0-budgets-bad, failed A0's on every one of those 252 ports. CI runs both.
+
+b0-budgets-2 (sign-off 1.6d, 2026-12-23)
+-----------------------------------------
+
+The same question was put again to sign-off 1.6d on the database of b0-route-7 (build folder b0_a0r7c, on a0-route-7 after its fix round): ``signoff run signoff/malekula_dce_b0.toml -j 4 -D flow=build/a0r7b -D b0=build/b0_a0r7c -D func_sdc=constraints/func.sdc --only sdc,constrained``, that is, B0's configuration with A0's functional constraints (coord_* at 4.85 ns, axi_* at 5.45 ns). The run ended in SIGNOFF PARTIAL with both groups passed, among them:
+
+    pass input_delay/func: holds at 3 corners
+    pass output_delay/func: holds at 3 corners
+    pass unmatched: 0 tighter limits bind nothing (optional = true where only some variants have it)
+
+B0's own entries still bind nothing, and the pending row b0_port_budgets stays, with make check-b0-budgets in its place.
