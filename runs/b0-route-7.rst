@@ -43,3 +43,13 @@ A trial after it
 ----------------
 
 eco/b0.tcl of commit 1d46b71, which holds every A0 wire FIXED and keeps B0's wires one track off straight clock wires on met2 to met4 while it routes, ran on the same A0 in build folder b0_a0r7d (1,660 s): coord in +0.746, coord out +2.207, axi in +0.855 ns, 195 of 2,921 instances changed, and 163 clock pins over 10 ps at ss by the script's own count (worst 22.5 ps, against 278 and 31.5 ps in b0-route-7); make compare-clocks read 161 of 7,724 over 10 ps at ss (worst +21.4 ps) and none at ff (worst +6.2 ps). Sign-off's routing and frozen checks on it (``--only routing,frozen -j 6``) passed frozen and failed routing: 30 met1 shorts, 1 met1 spacing error and 1 open net (``u_coord_out/net24963``), most of them between B0's nets and A0 wires held FIXED, while the detailed router had counted 0. So the router does not check its own wires against FIXED ones here, which is also the likely cause of b0-route-7's 2 shorts with the FIXED clock wires. The change was reverted, and eco/b0.tcl is again that of 2638ebe, which made b0-route-7.
+
+Trials of 2026-12-23, second session
+------------------------------------
+
+The shorts against FIXED wires agree with what sign-off's notes on ECOs now say: the detailed router moves neighbours and clock trunks whatever their wire type, and the way to hold a wire is to make its net special, with its shapes as special wires. Trials did that on the same A0 (build folder b0_a0r7e, eco/b0.tcl run by hand at 6 threads), each stopped in detailed routing:
+
+- Every A0 wire held as a special wire, and B0's nets on met3 and met4 alone to keep them off the clock leaves on met1 and met2. The router stopped at once on DRT-0218 until the held nets' stored guides were cleared. It then went from 1,067 violations to 964 after 20 iterations. The wire path iterator leaves out the router's minimum-area patches, so those held wires lacked them; with the patches read from the wire data (7,402), it went from 12,935 to 1,243 after 14 iterations. With the A0 nets over B0's placed cells released (93 nets; 10 clock nets over them could not be), it went from 21,071 to 5,107 after 12 iterations, and with the global route laid after the hold, from 11,489 to 6,274 after 3. The report at iteration 5 named met3 spacing and shorts between B0's coordinate nets and held A0 wires and supply via stacks.
+- Only the clock nets held (3,079 nets, 63,266 shapes, 164 patches): 15,714 violations at the first iteration and 5,844 after 2 with B0's nets on met3 and met4 alone. With every layer open to them it went from 3,658 to 180 after 15 iterations, when it was stopped. At iteration 10, 191 of its 200 violations were met1 spacing and shorts against held clock wires, spread over the tag unit and the interpolator, on A0 nets that closing the incremental global route had stripped of their wires.
+
+None of these made a B0 database. eco/b0.tcl on main is still that of 2638ebe, which made b0-route-7; the script of the last trial is kept on the branch b0-held-clock-trial (commit c0eedd6). The likely next step is to keep the closing incremental global route from stripping untouched A0 nets, so that only B0's own nets meet the held clock wires.

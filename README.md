@@ -70,7 +70,7 @@ Open, as listed in signoff/pending:
 - malekula_dce:clocks: 6 clock pins over 150 ps at tt (worst 170.3 ps), far from the far buffers of the ECO round.
 - malekula_dce:electrical: 30 pins over the slew limit at ss on a row-select flip-flop's net and three other nets; the cause is not yet read.
 - b0_port_budgets (tool): sign-off binds the locked A0 port entries ahead of B0's own, so make check-b0-budgets holds B0's budgets.
-- b0_clock_arrival: ss: 254 of 7,724 over, worst +30.0 ps; ff: 0 over, worst +7.6 ps (fails)STATUS
+- b0_clock_arrival: ss: 254 of 7,724 over, worst +30.0 ps; ff: 0 over, worst +7.6 ps (fails)
 - malekula_dce_b0:slack, clocks, electrical: B0 carries A0's misses, since it holds every net and cell outside its own.
 - malekula_dce_b0:routing and lvs: 2 met1 shorts in b0-route-7 between nets that B0 made and clock nets that it held FIXED while routing, which the detailed router's own count did not show; likely the router does not check its wires against FIXED ones (the reverted trial with every A0 wire FIXED made 30).
 
