@@ -27,7 +27,10 @@ FLOW_KEY_eco := $(call flow_key,flow/eco_clocks.tcl flow/eco.tcl flow/eco_hold.t
     flow/eco_session.tcl flow/extract.tcl constraints/func.sdc $(FLOW_COMMON),$(FLOW_KEY_detail_route))
 FLOW_KEY_eco_fix := $(call flow_key,flow/eco_clocks.tcl flow/eco_fix.tcl flow/eco_hold.tcl flow/eco_lib.tcl \
     flow/eco_settings.tcl flow/eco_session.tcl flow/extract.tcl constraints/func.sdc $(FLOW_COMMON),$(FLOW_KEY_eco))
-FLOW_KEY_final := $(call flow_key,flow/final.tcl flow/extract.tcl flow/stream.sh $(FLOW_COMMON),$(FLOW_KEY_eco_fix))
+FLOW_KEY_eco_patch := $(call flow_key,flow/eco_patch_extract.tcl flow/eco_patch.tcl flow/eco_patch_antennas.tcl \
+    flow/eco_lib.tcl flow/eco_settings.tcl flow/eco_session.tcl flow/extract.tcl constraints/func.sdc \
+    $(FLOW_COMMON),$(FLOW_KEY_eco_fix))
+FLOW_KEY_final := $(call flow_key,flow/final.tcl flow/extract.tcl flow/stream.sh $(FLOW_COMMON),$(FLOW_KEY_eco_patch))
 FLOW_KEY_report := $(call flow_key,flow/report.tcl flow/layout_image.py $(FLOW_COMMON),$(FLOW_KEY_place))
 FLOW_KEY_ci := $(call flow_key,flow/ci_check.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_COMMON),$(FLOW_KEY_global))
 flow_stamp = $(FLOW_STAMPS)/$(1).$(FLOW_KEY_$(1))
@@ -44,13 +47,14 @@ place: $(call flow_stamp,place)
 ci-place: $(call flow_stamp,ci)
 report: $(call flow_stamp,report)
 
-.PHONY: cts hold global_route detail_route eco eco_fix final
+.PHONY: cts hold global_route detail_route eco eco_fix eco_patch final
 cts: $(call flow_stamp,cts)
 hold: $(call flow_stamp,hold)
 global_route: $(call flow_stamp,global_route)
 detail_route: $(call flow_stamp,detail_route)
 eco: $(call flow_stamp,eco)
 eco_fix: $(call flow_stamp,eco_fix)
+eco_patch: $(call flow_stamp,eco_patch)
 final: $(call flow_stamp,final)
 
 # run-time copies of the SRAM views
@@ -116,6 +120,17 @@ $(call flow_stamp,eco_fix): | $(call flow_stamp,eco)
 	    flow/eco_hold.tcl > $(FLOW_LOGS)/eco_fix_hold.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_fix_hold.log; exit 1)
 	touch $@
 
+# patch round on the fix round's routed database, its nets routed with every other wire held
+$(call flow_stamp,eco_patch): | $(call flow_stamp,eco_fix)
+	rm -f $(FLOW_STAMPS)/eco_patch.*
+	MACRO_VIEWS=$(FLOW_BUILD)/views $(call FLOW_TIME,eco_patch_extract) $(FLOW_OPENROAD) flow/eco_patch_extract.tcl \
+	    > $(FLOW_LOGS)/eco_patch_extract.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_patch_extract.log; exit 1)
+	MACRO_VIEWS=$(FLOW_BUILD)/views $(call FLOW_TIME,eco_patch) $(FLOW_OPENROAD) flow/eco_patch.tcl \
+	    > $(FLOW_LOGS)/eco_patch.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_patch.log; exit 1)
+	MACRO_VIEWS=$(FLOW_BUILD)/views $(call FLOW_TIME,eco_patch_antennas) $(FLOW_OPENROAD) flow/eco_patch_antennas.tcl \
+	    > $(FLOW_LOGS)/eco_patch_antennas.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_patch_antennas.log; exit 1)
+	touch $@
+
 # hold at the fast corner, with that corner alone loaded
 $(call flow_stamp,hold): | $(call flow_stamp,cts)
 	rm -f $(FLOW_STAMPS)/hold.*
@@ -124,9 +139,9 @@ $(call flow_stamp,hold): | $(call flow_stamp,cts)
 	touch $@
 
 # database, netlists, parasitics and GDS for sign-off and hand-off
-$(call flow_stamp,final): | $(call flow_stamp,eco_fix)
+$(call flow_stamp,final): | $(call flow_stamp,eco_patch)
 	rm -f $(FLOW_STAMPS)/final.*
-	FINAL_STAGE=eco_fix MACRO_VIEWS=$(FLOW_BUILD)/views $(call FLOW_TIME,final) $(FLOW_OPENROAD) flow/final.tcl \
+	FINAL_STAGE=eco_patch MACRO_VIEWS=$(FLOW_BUILD)/views $(call FLOW_TIME,final) $(FLOW_OPENROAD) flow/final.tcl \
 	    > $(FLOW_LOGS)/final.log 2>&1 || (tail -20 $(FLOW_LOGS)/final.log; exit 1)
 	FLOW_BUILD=$(FLOW_BUILD) $(call FLOW_TIME,stream) flow/stream.sh > $(FLOW_LOGS)/stream.log 2>&1 || \
 	    (tail -20 $(FLOW_LOGS)/stream.log; exit 1)

@@ -163,4 +163,23 @@ What is left, read from the reports:
 - Slew, 30 pins at ss: the net of ``u_tags/g_lane_stage[1].row_sel[78]`` (a flip-flop output at 1.297 ns, its loads at up to 1.345 ns), ``rebuffer28091`` (1.060 ns) and the input buffers of ``u_tagsnap0`` din0[4] (0.917 ns) and ``u_mesh2`` din0[0] (0.841 ns). The fix round's slew repair found 14 violations on its timing and these were not among those it mended; the cause is not yet read.
 - Clock slew at tt, 6 pins at up to 170.3 ps: behind the far buffers that the fix round upsized to clkbuf_16, which took the worst from 270.8 ps; the pins are far from the buffer, so a larger size does not reach them.
 
-Another fix round would cost about two hours of routing and the antenna rounds, which this session had no room for after the B0 run and the hand-off, so A0 stops here with those misses in signoff/pending.
+Another fix round would cost about two hours of routing and the antenna rounds, which this session had no room for after the B0 run and the hand-off, so A0 stopped there with those misses in signoff/pending. The patch round below took them up in the next session.
+
+Patch round
+-----------
+
+The patch round (``make eco_patch``: flow/eco_patch_extract.tcl, flow/eco_patch.tcl and flow/eco_patch_antennas.tcl) runs after the fix round. It mends each class at the cause read from the fix round's sign-off reports and the database:
+
+- Setup. All 15 failing enables hang from one net, the tag unit's stall term ``u_tags/_00000_`` (a nand2_8), through a chain of five or six buf_16 that the repair had laid eastward over about 850 um (``load_slew25709``, ``load_slew25708``, ``wire25703``, ``load_slew25702``, ``load_slew25701``, ``clone27982``), each driving its own group of loads. The chain spent 2.35 ns from the nand2_8 to the gate enable, where the wire alone costs a few tens of ps at ss. The round traces every gate enable under +0.05 ns back through buffers to the first logic cell, and gives the enables that meet there a chain of their own: a buf_16 beside that cell and one at the enables' centre (19 enables).
+- Slew. ``rebuffer28091``, left by the ECO round, drove only an antenna diode 313 um away, and two other buffers (``clone28038`` and ``split``) drove only diodes: they are removed with their diodes. Five SRAM write-data nets of one load ran 1,000 to 1,160 um with no repeater (``u_tagsnap0`` din0[4] and din0[5], ``u_mesh2`` din0[0] among them): each gets buf_8 repeaters, one every 500 um. The row-select flip-flop ``u_tags/g_lane_stage[1].row_sel[78]`` and ``u_tags/place22030`` drove load groups 150 to 290 um away: those loads move behind a buf_8 at their centre. The two clock nets over the limit (``clk_port_clock``, the wire of about 2 mm from the clock port's buffer to the roots, and ``clknet_5_10__leaf_clk_regs``) are left, since a repeater on them would shift every register below.
+- Clock slew at tt. Each register more than 100 um from its far buffer gets a clkbuf_4 beside it, fed from the far buffer's own input (14 registers); the diodes beside the moved registers go, and four far buffers left without a register are removed.
+
+The round ran by hand on build folder a0r7d (whose eco_fix stage is that of a0r7b) with the scripts of this commit at 8 threads, the sessions in the makefile's order. Its own timing at ss, with the new and rerouted nets estimated from global routes over the start's extraction: setup from -0.207 ns (TNS -1.764) to +0.081 ns, hold +0.180 ns. 26 cells were placed and 51 nets new or changed; detailed routing went from 1,212 violations to 0 in 22 iterations (45 minutes). The antenna check then found 5 nets over the side-area ratio (438.9 against 400 at worst), which got a diode beside each pin over it.
+
+Five earlier tries on the same database decided the routing:
+
+- Closing an incremental global route took the wires of 498 nets, A0's clock trunk ``clknet_1_0_0_clk`` among them, and its estimate read -4.545 ns: the round routes its nets with a whole global route of the nets without wires instead.
+- Routing the round's nets with every other net held as a special wire, so that the router could not move them, left 119 violations after 64 iterations with guides laid before the hold, and 441 after 13 with guides laid after it, all spacing and shorts against held wires. The round's detailed routing therefore works as in the ECO and fix rounds.
+- The extraction at the start of the first tries ran in the routing session, and it takes the router's minimum-area patches out of every wire that it reads (7,410 before, 0 after); it now runs in a session of its own.
+- repair_antennas crashed (signal 11, in dbInst::getBBox from RepairAntennas::setDiodeLoc) on this database, in the routing session and again in a session of its own; the antenna session places its diodes itself.
+

@@ -41,7 +41,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/malekula_dce.toml --only lock,design,bench,coverage,mutants`, the four-state reset check and the scan flush on the placed netlist, synthesis and the flow through global placement with its checks (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies), `signoff run --early` of both configurations on the placed database, the floorplan check, and the B0 port-budget check with its bad case. Other targets are `make bench`, `make model` (the Murphi models of the tag protocol, outside CI), `make synth`, `make floorplan`, `make pins`, `make pdn`, `make global`, `make place`, `make report`, `make cts` (the clock trees, outside CI), `make eco` (the ECO round on the routed database), `make eco_fix` (the fix round on the ECO round's result), `make final`, `make picture` (the layout picture of the final GDS), `make b0` (the B0 ECO on A0's final database), `make signoff-b0`, `make handoff` (the hand-off views of A0 and B0 from their final databases), `make handoff-model-bad` (the timing models' annotation guard on a SPEF that lacks a net) and `make compare-clocks` (clock arrival of B0 against A0). Results go under build/, which may be a link to a cache folder.
+It runs `signoff run signoff/malekula_dce.toml --only lock,design,bench,coverage,mutants`, the four-state reset check and the scan flush on the placed netlist, synthesis and the flow through global placement with its checks (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies), `signoff run --early` of both configurations on the placed database, the floorplan check, and the B0 port-budget check with its bad case. Other targets are `make bench`, `make model` (the Murphi models of the tag protocol, outside CI), `make synth`, `make floorplan`, `make pins`, `make pdn`, `make global`, `make place`, `make report`, `make cts` (the clock trees, outside CI), `make eco` (the ECO round on the routed database), `make eco_fix` (the fix round on the ECO round's result), `make eco_patch` (the patch round on the fix round's result), `make final`, `make picture` (the layout picture of the final GDS), `make b0` (the B0 ECO on A0's final database), `make signoff-b0`, `make handoff` (the hand-off views of A0 and B0 from their final databases), `make handoff-model-bad` (the timing models' annotation guard on a SPEF that lacks a net) and `make compare-clocks` (clock arrival of B0 against A0). Results go under build/, which may be a link to a cache folder.
 
 The project needs the sign-off command `signoff` (version 1.6), OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, Verilator, Icarus Verilog, KLayout and the sky130A kit with its SRAM macros in `$PDK_ROOT`. `make model` installs the Debian package rumur.
 
@@ -60,7 +60,7 @@ The project needs the sign-off command `signoff` (version 1.6), OpenROAD, OpenRO
 
 ## Status
 
-`make signoff` builds A0 to GDS (stages cts, hold, global_route, detail_route, eco, eco_fix, final), makes B0 from A0's final database (`make b0`, with its instance count printed), and runs sign-off on both configurations with the own checks: scan-flush, reset-x, check-clocks and check-outline with their bad cases on A0, check-clocks and check-outline on B0, check-b0-budgets and compare-clocks with their bad cases. No run of it as a whole from a clean checkout has been made: in run a0-route-7 synthesis to hold took about 14 minutes, global routing about 35, detailed routing about two hours, the ECO round 3.6 hours and the fix round 2.2 hours at 8 threads, nearly all of the last two in routing and antenna rounds. The figures above come from the same scripts, run stage by stage by hand with the makefiles' commands (records in runs/a0-route-7.rst and runs/b0-route-7.rst).
+`make signoff` builds A0 to GDS (stages cts, hold, global_route, detail_route, eco, eco_fix, eco_patch, final), makes B0 from A0's final database (`make b0`, with its instance count printed), and runs sign-off on both configurations with the own checks: scan-flush, reset-x, check-clocks and check-outline with their bad cases on A0, check-clocks and check-outline on B0, check-b0-budgets and compare-clocks with their bad cases. No run of it as a whole from a clean checkout has been made: in run a0-route-7 synthesis to hold took about 14 minutes, global routing about 35, detailed routing about two hours, the ECO round 3.6 hours and the fix round 2.2 hours at 8 threads, nearly all of the last two in routing and antenna rounds. The figures above come from the same scripts, run stage by stage by hand with the makefiles' commands (records in runs/a0-route-7.rst and runs/b0-route-7.rst).
 
 `make handoff` built every view of both revisions from those final databases (GDS, LEF abstract, Liberty models at ss, tt and ff, netlists, SPEF of each corner, SDC of each mode, pin order), and make handoff-model-bad saw the models' guard stop on a SPEF without one net.
 
