@@ -183,3 +183,32 @@ Five earlier tries on the same database decided the routing:
 - The extraction at the start of the first tries ran in the routing session, and it takes the router's minimum-area patches out of every wire that it reads (7,410 before, 0 after); it now runs in a session of its own.
 - repair_antennas crashed (signal 11, in dbInst::getBBox from RepairAntennas::setDiodeLoc) on this database, in the routing session and again in a session of its own; the antenna session places its diodes itself.
 
+
+The antenna session then ran two rounds: 5 diodes on 5 nets in the first, 1 in the second, and 0 nets over a ratio at the end; each round's detailed routing took 25 to 30 minutes.
+
+Sign-off after the patch round
+------------------------------
+
+Sign-off ran in full on the final database of the patch round (``signoff run signoff/malekula_dce.toml -j 8``; build folder a0r7d, made by ``flow/final.tcl`` and ``flow/stream.sh`` with FINAL_STAGE=eco_patch, sign-off folder a0r7d). The machine that held the build folder was replaced before the run's excerpt was written and before ``--record`` renewed runs/signoff.csv, so no excerpt of this run is committed and runs/signoff.csv still holds the fix round's figures; the figures below were read from the run's output at the time.
+
+=========================================== ====================================== ===========================================
+Figure, sign-off                             a0-route-7 after the fix round         a0-route-7 after the patch round
+=========================================== ====================================== ===========================================
+Setup at ss, func, ns                        -0.207 (15 of 19,540 endpoints)        +0.090
+Hold at ss / tt / ff, ns                     met at every corner, +0.027 at ff       +0.190 / +0.061 / +0.027
+Slew violators at ss / tt (pins)             30 / 4                                 15 / 0
+Capacitance violators                        0                                      0
+Clock pins over 150 ps at tt                 6, worst 170.3 ps                      0
+Port registers over 0.5 ns from the mean     0                                      0
+Cell area, um2                               774,575                                774,730
+Power, mW                                    130.63                                 130.56
+Wire length, um                              5.4107e6                               5.4121e6
+=========================================== ====================================== ===========================================
+
+Of the checks, 26 passed, routing, DRC, LVS, antennas, equivalence and the RTL's among them. Three failed: slack and clocks, only because signoff/pending still held rows for them (sign-off reported that nothing failed under those rows, and they are now removed), and record, since the figures moved from runs/signoff.csv. electrical stays open under its pending row with 15 pins over the slew limit at ss:
+
+- 10 on two clock nets that the round leaves: ``clk_port_clock``, the wire of about 2 mm from the clock port's clkbuf_16 to the roots ``clkbuf_0_clk`` and ``clkbuf_regs_0_`` (0.841 ns), and ``clknet_5_10__leaf_clk_regs`` to eight leaf buffers about 500 um away (0.787 ns). A repeater on either would shift every register below it, so the fix is a balanced one (a second driver at the roots, or the trunk on wider wire), not yet made.
+- 2 gate enables at the end of the round's own enable chain (``u_tags_g_lane_stage_0__u_gate_u_cell_clone_50/GATE``, 0.974 ns): its last buf_16 drives 19 enables spread over about 300 um. Two end buffers, each at the centre of its half, would take them.
+- 3 on the row-select flip-flop ``u_tags/g_lane_stage[1].row_sel[78]``, whose wire to the round's buffer at its far loads still reads 0.811 ns at Q, and that buffer's input (``patch_5/A``, 0.827 ns): the buffer stands at the far loads' centre, not near the flip-flop.
+
+The own checks on the same database, scan-flush, reset-x, check-clocks and check-outline, each with its bad case, passed.

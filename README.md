@@ -4,33 +4,33 @@ Malekula-DCE is the dewarp context engine of an automotive surround-view ISP. It
 
 ![A0 after routing](runs/a0_route_7/layout.png)
 
-The picture is the routed A0 of run a0-route-7 after its fix round (met2, met3 and cell outlines): the three rows of SRAM pairs in the west, their channels carrying the AXI and descriptor wiring, and the logic in the east. The B0 made from it, with the coordinate bus on the north edge, is in runs/b0/layout.png.
+The picture is the routed A0 of run a0-route-7 after its patch round (met2, met3 and cell outlines): the three rows of SRAM pairs in the west, their channels carrying the AXI and descriptor wiring, and the logic in the east. The B0 made from the same run after its fix round, with the coordinate bus on the north edge, is in runs/b0/layout.png.
 
 ## Targets and results
 
-Neither revision is signed off, and release 1.0 is not named: no run of `make signoff` from a clean checkout has been made, and both revisions still miss setup, slew and clock slew (below). The RTL was frozen at commit 01be9e9, and the changes made after the freeze, each with its report as the reason, are listed in the Specification, section Changes after the freeze. The outline is fixed (section Die size).
+Neither revision is signed off, and release 1.0 is not named: no run of `make signoff` from a clean checkout has been made, A0 still misses the slew limit on 15 pins at ss, and B0 carries A0's misses of the fix round and two shorts of its own (below). The RTL was frozen at commit 01be9e9, and the changes made after the freeze, each with its report as the reason, are listed in the Specification, section Changes after the freeze. The outline is fixed (section Die size).
 
-A0 figures come from sign-off's full run on run a0-route-7 after its fix round (RTL af8651a; flow 5ea05c7 to detailed routing, c2be05d for the ECO round, 2667547 for the fix round; build folder a0r7b). B0 figures come from eco/b0.tcl of commit 2638ebe on that A0's final database (build folder b0_a0r7c) and sign-off's full run of signoff/malekula_dce_b0.toml on it. Both were made by hand with the commands of the makefiles, not by one `make signoff`. Records: runs/a0-route-7.rst, runs/b0-route-7.rst; excerpts in runs/a0_route_7/ and runs/b0/. Every figure that rests on the SRAMs is an estimate, since their models are typical only.
+A0 figures come from sign-off's full run on run a0-route-7 after its patch round (RTL af8651a; flow 5ea05c7 to detailed routing, c2be05d for the ECO round, 2667547 for the fix round, 3d43243 for the patch round; build folder a0r7d). The machine holding that build folder was replaced before the run's excerpt was written and before runs/signoff.csv was renewed, so the A0 figures were read from the run's output at the time and runs/signoff.csv still holds the fix round's. B0 figures come from eco/b0.tcl of commit 2638ebe on the final database of a0-route-7 after its fix round (build folder b0_a0r7c) and sign-off's full run of signoff/malekula_dce_b0.toml on it; the B0 made from the patch round's A0 (b0-route-8) was not judged by sign-off before the machine was replaced. Both were made by hand with the commands of the makefiles, not by one `make signoff`. Records: runs/a0-route-7.rst, runs/b0-route-7.rst, runs/b0-route-8.rst; excerpts in runs/a0_route_7/ (up to the fix round) and runs/b0/. Every figure that rests on the SRAMs is an estimate, since their models are typical only.
 
-| target | specification | A0 (a0-route-7, fix round) | B0 target | B0 (b0-route-7) |
+| target | specification | A0 (a0-route-7, patch round) | B0 target | B0 (b0-route-7, on the fix round's A0) |
 |---|---|---|---|---|
 | coordinates a cycle, tiles without a miss | 4 or more | 4.0 | as A0 | 4.0 |
 | cycles of a context swap | 56 or less | 36 | as A0 | 36 |
 | coordinates a cycle, eight views | 2.682 or more | 3.204 | as A0 | 3.204 |
-| setup at ss | 12.121 ns, slack 0 or more | -0.207 ns, 15 of 19,540 endpoints (fails) | as A0 | -0.210 ns, 15 endpoints, A0's paths (fails) |
-| hold at every corner | 0 ns or more | +0.027 ns, worst corner | as A0 | +0.027 ns, worst corner |
+| setup at ss | 12.121 ns, slack 0 or more | +0.090 ns (met) | as A0 | -0.210 ns, 15 endpoints, the fix round's A0 paths (fails) |
+| hold at every corner | 0 ns or more | +0.027 ns at ff, the worst corner (ss +0.190, tt +0.061) | as A0 | +0.027 ns, worst corner |
 | port budgets | coord 4.85 ns east, axi 5.45 ns | held by sign-off | coord 6.67 ns north, axi in 6.67 ns | held by make check-b0-budgets (row b0_port_budgets); on the flow's extraction coord in +0.725, coord out +2.262, axi in +0.855 ns |
-| clock gate ahead of its registers, ss | 0.6 ns or less | 0.598 ns worst, 0 of 2,106 over (own check) | as A0 | 0.598 ns worst, 0 of 2,106 over (own check) |
-| clock-pin slew at tt | 150 ps | 6 of 7,708 pins over, worst 170.3 ps (fails) | as A0 | 6 over, worst 170.3 ps, A0's (fails) |
-| port registers from the clock mean | 0.5 ns | 0 of 391 over, worst 0.433 ns | as A0 | 0 of 391 over |
-| slew, capacitance | 0.75 ns, Liberty's | 30 pins over slew at ss, 0 over capacitance (fails) | as A0 | 30 pins over slew at ss, A0's; 0 of 817 pins over on B0's nets (fails) |
+| clock gate ahead of its registers, ss | 0.6 ns or less | own check passed; after the fix round 0.598 ns worst, 0 of 2,106 over | as A0 | 0.598 ns worst, 0 of 2,106 over (own check) |
+| clock-pin slew at tt | 150 ps | 0 pins over (met) | as A0 | 6 over, worst 170.3 ps, the fix round's A0 (fails) |
+| port registers from the clock mean | 0.5 ns | 0 over (met) | as A0 | 0 of 391 over |
+| slew, capacitance | 0.75 ns, Liberty's | 15 pins over slew at ss, 10 of them on two clock trunk nets, 0 at tt, 0 over capacitance (fails) | as A0 | 30 pins over slew at ss, the fix round's A0; 0 of 817 pins over on B0's nets (fails) |
 | outline | 3:2 at 48%, die at most 5,645,300 um2 | die 2,909.97 x 1,939.98 um (5,645,284 um2), own outline check passed | same outline | frozen check: passed |
 | routing, DRC, LVS, antennas | met1 to met4, clean | all pass | as A0 | 2 met1 shorts between B0's new nets and held clock nets, in routing and LVS (fail); DRC and antennas pass |
-| equivalence to the RTL | every register proved | rtl and equiv pass: 7,720 of 7,720 registers, 468 of 468 SRAM inputs | as A0 | rtl and equiv pass |
-| static IR drop | 2% a rail | 0.047% VDD, 0.043% VSS | as A0 | pass |
+| equivalence to the RTL | every register proved | rtl and equiv pass (after the fix round: 7,720 of 7,720 registers, 468 of 468 SRAM inputs) | as A0 | rtl and equiv pass |
+| static IR drop | 2% a rail | pass (after the fix round: 0.047% VDD, 0.043% VSS) | as A0 | pass |
 | coverage | 90% lines and branches | 100% and 100% | as A0 | as A0 (pass) |
 | mutants | 85% all, 70% control | 29 of 30, 16 of 20 | as A0 | as A0 (pass) |
-| cells | about 35,000 planned; 39,769 with an area mapping (Specification, section Size); sign-off bar 105,000 (1.5 x 70,000) | 72,980 synthesised, mapped for delay (69,778 without buffers and ties by sign-off's count); cell area 774,575 um2 | as A0 | cell area 776,410 um2 |
+| cells | about 35,000 planned; 39,769 with an area mapping (Specification, section Size); sign-off bar 105,000 (1.5 x 70,000) | 72,980 synthesised, mapped for delay (69,778 without buffers and ties by sign-off's count); cell area 774,730 um2 | as A0 | cell area 776,410 um2 |
 | own checks | scan flush, four-state reset, clocks, outline, each with its bad case | all pass | clocks and outline on B0 | check-clocks, check-outline, check-b0-budgets and its bad case pass |
 | ECO instances added, resized or moved | | | 3% of A0's instances (2,921 of 97,393) | 27 added, 168 resized, 160 moved, 0 removed: 195 (within) |
 | clock arrival at every flip-flop and SRAM clock pin, B0 against A0 | | | within 10 ps at ss and ff | ss: 254 of 7,724 over, worst +30.0 ps; ff: 0 over, worst +7.6 ps (fails) |
@@ -60,18 +60,16 @@ The project needs the sign-off command `signoff` (version 1.6), OpenROAD, OpenRO
 
 ## Status
 
-`make signoff` builds A0 to GDS (stages cts, hold, global_route, detail_route, eco, eco_fix, eco_patch, final), makes B0 from A0's final database (`make b0`, with its instance count printed), and runs sign-off on both configurations with the own checks: scan-flush, reset-x, check-clocks and check-outline with their bad cases on A0, check-clocks and check-outline on B0, check-b0-budgets and compare-clocks with their bad cases. No run of it as a whole from a clean checkout has been made: in run a0-route-7 synthesis to hold took about 14 minutes, global routing about 35, detailed routing about two hours, the ECO round 3.6 hours and the fix round 2.2 hours at 8 threads, nearly all of the last two in routing and antenna rounds. The figures above come from the same scripts, run stage by stage by hand with the makefiles' commands (records in runs/a0-route-7.rst and runs/b0-route-7.rst).
+`make signoff` builds A0 to GDS (stages cts, hold, global_route, detail_route, eco, eco_fix, eco_patch, final), makes B0 from A0's final database (`make b0`, with its instance count printed), and runs sign-off on both configurations with the own checks: scan-flush, reset-x, check-clocks and check-outline with their bad cases on A0, check-clocks and check-outline on B0, check-b0-budgets and compare-clocks with their bad cases. No run of it as a whole from a clean checkout has been made: in run a0-route-7 synthesis to hold took about 14 minutes, global routing about 35, detailed routing about two hours, the ECO round 3.6 hours, the fix round 2.2 hours and the patch round about 1.9 hours at 8 threads, nearly all of the last three in routing and antenna rounds. The figures above come from the same scripts, run stage by stage by hand with the makefiles' commands (records in runs/a0-route-7.rst, runs/b0-route-7.rst and runs/b0-route-8.rst).
 
-`make handoff` built every view of both revisions from those final databases (GDS, LEF abstract, Liberty models at ss, tt and ff, netlists, SPEF of each corner, SDC of each mode, pin order), and make handoff-model-bad saw the models' guard stop on a SPEF without one net.
+`make handoff` built every view of both revisions from the final databases of a0-route-7 after its fix round and of b0-route-7 (GDS, LEF abstract, Liberty models at ss, tt and ff, netlists, SPEF of each corner, SDC of each mode, pin order), and make handoff-model-bad saw the models' guard stop on a SPEF without one net.
 
 Open, as listed in signoff/pending:
 
-- malekula_dce:slack: setup -0.207 ns at ss on 15 enables of the tag unit's lane-stage clock gates, which the fix round's useful skew found no room to delay. Hold is met.
-- malekula_dce:clocks: 6 clock pins over 150 ps at tt (worst 170.3 ps), far from the far buffers of the ECO round.
-- malekula_dce:electrical: 30 pins over the slew limit at ss on a row-select flip-flop's net and three other nets; the cause is not yet read.
+- malekula_dce:electrical: 15 pins over the slew limit at ss after the patch round, 0 at tt: 10 on two clock trunk nets (clk_port_clock, 0.841 ns; clknet_5_10__leaf_clk_regs, 0.787 ns), which need a balanced fix, 2 gate enables at the end of the patch round's enable chain (0.974 ns) and 3 on one row-select flip-flop's net (0.827 ns).
 - b0_port_budgets (tool): sign-off binds the locked A0 port entries ahead of B0's own, so make check-b0-budgets holds B0's budgets.
-- b0_clock_arrival: ss: 254 of 7,724 over, worst +30.0 ps; ff: 0 over, worst +7.6 ps (fails)
-- malekula_dce_b0:slack, clocks, electrical: B0 carries A0's misses, since it holds every net and cell outside its own.
+- b0_clock_arrival: b0-route-7: ss 254 of 7,724 over, worst +30.0 ps; ff 0 over, worst +7.6 ps (fails). b0-route-8's own count: 265 over at ss, worst 37.9 ps.
+- malekula_dce_b0:slack, clocks, electrical: b0-route-7 carries the fix round's A0 misses, since it holds every net and cell outside its own; the patch round has met A0's setup and clock slew since, but no B0 made from it has been judged by sign-off.
 - malekula_dce_b0:routing and lvs: 2 met1 shorts in b0-route-7 between nets that B0 made and clock nets that it held FIXED while routing, which the detailed router's own count did not show; likely the router does not check its wires against FIXED ones (the reverted trial with every A0 wire FIXED made 30).
 
 Finding R18 of the design review is fixed in the RTL for a burst outstanding at the disable (bench run test=restart); the interface rule that a view enabled again starts with tile (0, 0) stays, since a tile (0, 0) discarded behind another tile still loses its restart. Release 1.0 is not named.
