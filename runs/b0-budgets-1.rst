@@ -21,3 +21,14 @@ The same question was put again to sign-off 1.6d on the database of b0-route-7 (
     pass unmatched: 0 tighter limits bind nothing (optional = true where only some variants have it)
 
 B0's own entries still bind nothing, and the pending row b0_port_budgets stays, with make check-b0-budgets in its place.
+
+b0-budgets-3 (sign-off 1.6d, 2026-12-24)
+----------------------------------------
+
+Asked once more, on the placed A0 database of ``make final`` at commit 98c1e1a (build folder flow, rebuilt on a new machine): ``signoff run signoff/malekula_dce_b0.toml --early build/flow/place/malekula_dce.odb -D func_sdc=constraints/func.sdc``, B0's configuration with A0's functional constraints. SIGNOFF PARTIAL, with sdc passed in full, among its items:
+
+    pass input_delay/func: holds at 3 corners
+    pass output_delay/func: holds at 3 corners
+    pass unmatched: 0 tighter limits bind nothing (optional = true where only some variants have it)
+
+B0's own entries still bind nothing; the row stays.
