@@ -14,6 +14,11 @@ source [file join [file dirname [info script]] eco_lib.tcl]
 # The round mends the first two classes on data nets and the third by a buffer beside each far register, and routes
 # the nets that it changes. The clock trunk nets over the slew limit are left, since a repeater on them would shift
 # every register below.
+# Sign-off on the round's first result (a0-route-7 after the patch round, 15 pins at ss) showed two of its own fixes
+# short: the end buffer of the enable chain drove 19 enables over about 300 um (0.974 ns at two of them), and the
+# row-select flip-flop drove the wire to the buffer at its far loads from its own weak output (0.811 ns at Q). Enables
+# spread wider than a group's span now get an end buffer for each group, and a weak driver of a multi-load net whose
+# far loads lie beyond its reach is resized to its _4 twin, or gets a buffer beside it where it has none.
 # The slew target at ss against sign-off's 0.75 ns, the setup slack under which a clock-gate enable gets a buffer chain
 # of its own, the span of one buffer on such a chain and on a repeated data net, how far a load or diode lies from its
 # driver or register to count as near, how far a register lies from its far buffer to get one of its own, and the
@@ -24,6 +29,8 @@ set patch_enable_span 900.0
 set patch_repeater_span 500.0
 set patch_near 40.0
 set patch_far_radius 100.0
+set patch_enable_group_span 150.0
+set patch_driver_reach 150.0
 set patch_buffer sky130_fd_sc_hd__buf_8
 set patch_enable_buffer sky130_fd_sc_hd__buf_16
 set patch_clock_buffer sky130_fd_sc_hd__clkbuf_4
@@ -99,6 +106,33 @@ proc chain_to {net point loads master span first last} {
         }
     }
     return $cells
+}
+# Loads split in two at the median of the longer side of their bounding box, until the box of each group spans at
+# most span (width and height together).
+proc split_groups {iterms span} {
+    set points {}
+    foreach iterm $iterms {
+        lappend points [list {*}[[$iterm getInst] getLocation] $iterm]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $iterms] < 2 || $width + $height <= $span} {
+        return [list $iterms]
+    }
+    set sorted [lmap point [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points] {lindex $point 2}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+        [split_groups [lrange $sorted $half end] $span]]
+}
+# the drive strength that ends a master's name, and the master of the same function at strength 4, if the library has
+# one and the master is weaker
+proc upsized_twin {master} {
+    if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem strength] || $strength >= 4} {
+        return NULL
+    }
+    return [[ord::get_db] findMaster ${stem}4]
 }
 # nets of the clock network: from the clock ports through buffers, inverters and clock gates
 proc clock_network {block} {
@@ -180,9 +214,29 @@ foreach path $paths {
 set chained 0
 dict for {name loads} $groups {
     set net [$block findNet $name]
-    set cells [chain_to $net [centre $loads] $loads $enable_master [dbu $patch_enable_span] 1 1]
-    puts "enables: [llength $loads] gate enables fed by $name moved to a chain of $cells buffers"
-    puts $summary "enables: [llength $loads] gate enables fed by $name moved to a chain of $cells buffers"
+    set clusters [split_groups $loads [dbu $patch_enable_group_span]]
+    if {[llength $clusters] == 1} {
+        set cells [chain_to $net [centre $loads] $loads $enable_master [dbu $patch_enable_span] 1 1]
+    } else {
+        # the chain stops short of the centre, and its last net feeds an end buffer at the centre of each group
+        set cells [chain_to $net [centre $loads] $loads $enable_master [dbu $patch_enable_span] 1 0]
+        set trunk [[lindex $loads 0] getNet]
+        foreach cluster $clusters {
+            set inst [patch_cell $enable_master {*}[centre $cluster]]
+            [$inst findITerm A] connect $trunk
+            set output [patch_net]
+            [$inst findITerm X] connect $output
+            foreach iterm $cluster {
+                $iterm disconnect
+                $iterm connect $output
+            }
+            incr cells
+        }
+    }
+    set line "enables: [llength $loads] gate enables fed by $name moved to a chain of $cells buffers, [llength $clusters]\
+        end groups"
+    puts $line
+    puts $summary $line
     incr chained [llength $loads]
 }
 
@@ -229,9 +283,24 @@ dict for {name net} $slew_nets {
     set diodes [destroy_diodes $net]
     # one load: repeaters along its wire; several: a buffer at their centre, repeaters on the way
     set several [expr {[llength $loads] > 1}]
-    set cells [chain_to $net [centre $far] $far $buffer_master [dbu $patch_repeater_span] 0 $several]
+    # a weak driver (not a buffer) of several loads whose far centre lies beyond its reach: its _4 twin, or else a
+    # buffer beside it that takes the wire to the far loads
+    set first 0
+    set resized ""
+    set master [[$driver getInst] getMaster]
+    if {$several && ![regexp {__(clk)?buf_} [$master getName]] && \
+        [distance $from [centre $far]] > [dbu $patch_driver_reach]} {
+        set twin [upsized_twin $master]
+        if {$twin ne "NULL"} {
+            [$driver getInst] swapMaster $twin
+            set resized ", driver [[$driver getInst] getName] resized from [$master getName] to [$twin getName]"
+        } else {
+            set first 1
+        }
+    }
+    set cells [chain_to $net [centre $far] $far $buffer_master [dbu $patch_repeater_span] $first $several]
     puts $summary "slew: [llength $far] of [llength $loads] loads of $name moved behind $cells buffers, $diodes diodes\
-        removed"
+        removed$resized"
 }
 
 # 4. clock pins far from their far buffer: a buffer beside each, fed from the far buffer's own input
