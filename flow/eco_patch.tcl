@@ -293,6 +293,14 @@ dict for {name net} $slew_nets {
         set twin [upsized_twin $master]
         if {$twin ne "NULL"} {
             [$driver getInst] swapMaster $twin
+            # its pins lie elsewhere in the larger cell, so each of its nets loses its wires, also where the
+            # legalisation leaves the cell in place and its nets' pin list does not change
+            foreach iterm [[$driver getInst] getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL" && \
+                    [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                    odb::dbWire_destroy [[$iterm getNet] getWire]
+                }
+            }
             set resized ", driver [[$driver getInst] getName] resized from [$master getName] to [$twin getName]"
         } else {
             set first 1
