@@ -212,3 +212,10 @@ Of the checks, 26 passed, routing, DRC, LVS, antennas, equivalence and the RTL's
 - 3 on the row-select flip-flop ``u_tags/g_lane_stage[1].row_sel[78]``, whose wire to the round's buffer at its far loads still reads 0.811 ns at Q, and that buffer's input (``patch_5/A``, 0.827 ns): the buffer stands at the far loads' centre, not near the flip-flop.
 
 The own checks on the same database, scan-flush, reset-x, check-clocks and check-outline, each with its bad case, passed.
+
+Changes to the patch round after its sign-off
+---------------------------------------------
+
+flow/eco_patch.tcl was changed after the sign-off above for two of the causes it names (commits 9ceab97 and 54dce3f of 2026-12-24): enables spread over more than 150 um get an end buffer for each group, at the same depth as before, and a weak driver of a multi-load net over the slew target whose far loads lie beyond 150 um is resized to its _4 twin (its nets lose their wires), or gets a buffer beside it where it has no such twin. The clock trunk nets are still left.
+
+The changed round has not run on its own input, the fix round's database, which went with the machine. As a test of its code only, it ran without its routing on the detailed-route database of a0-make-1 (its own extraction first, at 4 threads, in a scratch folder), where 375 enables miss setup rather than 15: it ended without error, split 7 enable groups into 1 to 43 end groups, moved the far loads of 9 slew nets (none with a weak driver, so the resize was not exercised), and read setup -1.564 ns after placement, against -1.978 ns for the round of 3d43243 on the same database. That database is not what the round is made for, so these figures say only that the code runs.
