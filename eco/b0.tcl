@@ -137,106 +137,6 @@ foreach net [$block getNets] {
     }
 }
 
-# path by path copy of a net's wire with another wire type
-# The decoder gives no patch rectangle in Tcl, so those are read from the wire's own data. A branch starts with its
-# junction point, which the encoder writes itself, so that point is folded into the branch. A faithful copy has the
-# same codes as the wire apart from the type bits of its paths, so junction numbers carry over unchanged.
-proc wire_codes {wire} {
-    set codes {}
-    for {set index 0} {$index < [$wire length]} {incr index} {
-        set code [$wire getOpcode $index]
-        if {($code & 0x1f) in {0 1 2 13}} {
-            set code [expr {$code & 0x1f}]
-        }
-        lappend codes $code [$wire getData $index]
-    }
-    return $codes
-}
-
-proc wire_ops {wire} {
-    set rects {}
-    for {set index 0} {$index < [$wire length]} {incr index} {
-        if {([$wire getOpcode $index] & 0x1f) == 14} {
-            lappend rects [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
-        }
-    }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set ops {}
-    set branch 0
-    for {set op [$decoder next]} {$op != 12} {set op [$decoder next]} {
-        if {$branch && $op ni {4 5}} {
-            error "the wire of [[$wire getNet] getName] has a branch without its junction point"
-        }
-        switch $op {
-            0 { lappend ops [list path [$decoder getLayer]] }
-            1 {
-                set junction [$decoder getJunctionValue]
-                set branch 1
-                continue
-            }
-            2 { lappend ops [list short [$decoder getJunctionValue] [$decoder getLayer]] }
-            3 { lappend ops [list vwire [$decoder getJunctionValue] [$decoder getLayer]] }
-            4 {
-                if {$branch} {
-                    lappend ops [list junction $junction]
-                } else {
-                    lappend ops [list point [$decoder getPoint]]
-                }
-            }
-            5 {
-                if {$branch} {
-                    lappend ops [list junction_ext $junction [lindex [$decoder getPoint_ext] 2]]
-                } else {
-                    lappend ops [list point [$decoder getPoint_ext]]
-                }
-            }
-            6 { lappend ops [list via [$decoder getVia]] }
-            7 { lappend ops [list tech_via [$decoder getTechVia]] }
-            8 {
-                lappend ops [list rect [lindex $rects 0]]
-                set rects [lrange $rects 1 end]
-            }
-            9 { lappend ops [list iterm [$decoder getITerm]] }
-            10 { lappend ops [list bterm [$decoder getBTerm]] }
-            default { error "the wire of [[$wire getNet] getName] has opcode $op, which is not copied" }
-        }
-        set branch 0
-    }
-    $decoder -delete
-    return $ops
-}
-
-proc set_wire_type {net type} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} return
-    set codes [wire_codes $wire]
-    set ops [wire_ops $wire]
-    set encoder [odb::dbWireEncoder]
-    $encoder begin $wire
-    foreach op $ops {
-        lassign $op kind first second
-        switch $kind {
-            path { $encoder newPath $first $type }
-            junction { $encoder newPath $first $type }
-            junction_ext { $encoder newPathExt $first $second $type }
-            short { $encoder newPathShort $first $second $type }
-            vwire { $encoder newPathVirtualWire $first $second $type }
-            point { $encoder addPoint {*}$first }
-            via { $encoder addVia $first }
-            tech_via { $encoder addTechVia $first }
-            rect { $encoder addRect {*}$first }
-            iterm { $encoder addITerm $first }
-            bterm { $encoder addBTerm $first }
-        }
-    }
-    $encoder end
-    $encoder -delete
-    if {[wire_codes $wire] ne $codes} {
-        error "the $type copy of the wire of [$net getName] differs from the wire"
-    }
-}
-
 # frozen clock tree and registers
 # Every net reached from the clock ports through buffers, inverters and clock gates is held, with the buffers and
 # inverters on it. Registers and clock gates are held by barring every sequential cell from the repair instead, since
@@ -556,12 +456,11 @@ if {$global_routes} {
     }
 }
 if {$detailed_routes} {
-    # The detailed router moves ROUTED wires of untouched nets that are in its way, which moved clock arrivals in
-    # b0-dev-1, and leaves a net alone whose paths are FIXED. The clock wires are therefore written as FIXED for the
-    # routing and antenna rounds. Setting the net's own wire type does not reach its paths.
-    foreach net [dict values $clock_nets] {
-        set_wire_type $net FIXED
-    }
+    # The clock wires stay ROUTED. Written FIXED for the routing and antenna rounds (b0-route-7), they left met1 shorts
+    # with B0's new nets that the router did not count (2 in b0-route-7; 3 and a spacing error in b0-proxy-1, on a
+    # detailed-route start), and kept the clock arrival no closer to A0's: on the same start, without them, sign-off's
+    # routing check was clean and 1,398 clock pins moved by more than 10 ps at ss (worst 43.8 ps) against 1,411 (42.8
+    # ps) with them (b0-proxy-2).
     detailed_route -output_drc $reports/drc.rpt -verbose 1
     # Antenna rounds are judged and repaired on the nets that B0 routed. A0's own leftovers are A0's, and diodes on
     # them would be changes to nets that B0 leaves alone. repair_antennas takes every net with wires that is not
@@ -588,9 +487,6 @@ if {$detailed_routes} {
             $net clearSpecial
         }
         detailed_route -output_drc $reports/drc.rpt -verbose 1
-    }
-    foreach net [dict values $clock_nets] {
-        set_wire_type $net ROUTED
     }
     check_antennas -report_file $reports/antennas.rpt
 }

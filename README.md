@@ -70,6 +70,6 @@ Open, as listed in signoff/pending:
 - b0_port_budgets (tool): sign-off binds the locked A0 port entries ahead of B0's own, so make check-b0-budgets holds B0's budgets.
 - b0_clock_arrival: b0-route-7: ss 254 of 7,724 over, worst +30.0 ps; ff 0 over, worst +7.6 ps (fails). b0-route-8's own count: 265 over at ss, worst 37.9 ps.
 - malekula_dce_b0:slack, clocks, electrical: b0-route-7 carries the fix round's A0 misses, since it holds every net and cell outside its own; the patch round has met A0's setup and clock slew since, but no B0 made from it has been judged by sign-off.
-- malekula_dce_b0:routing and lvs: 2 met1 shorts in b0-route-7 between nets that B0 made and clock nets that it held FIXED while routing, which the detailed router's own count did not show; likely the router does not check its wires against FIXED ones (the reverted trial with every A0 wire FIXED made 30).
+- malekula_dce_b0:routing and lvs: 2 met1 shorts in b0-route-7 between nets that B0 made and clock nets that it held FIXED while routing, which the detailed router's own count did not show; likely the router does not check its wires against FIXED ones (the reverted trial with every A0 wire FIXED made 30). On a detailed-route start the same script made 3 such shorts, and without the FIXED clock wires none, with the clock arrival no worse (runs/b0-proxy-1.rst), so eco/b0.tcl no longer writes them FIXED; it has not yet run on A0's final database.
 
 Finding R18 of the design review is fixed in the RTL for a burst outstanding at the disable (bench run test=restart); the interface rule that a view enabled again starts with tile (0, 0) stays, since a tile (0, 0) discarded behind another tile still loses its restart. Release 1.0 is not named.
