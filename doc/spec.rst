@@ -465,7 +465,7 @@ B0 is made from the routed A0 database in one OpenROAD session at ss, with the B
 3. The coordinate pins are moved to the north edge, as described under Coordinate pins.
 4. The incremental global routing is closed and opened again, so that the moved nets are routed to their new pins, and parasitics are estimated from the global routes. The coordinate nets are repaired first, alone, with the slew and capacitance margins of the A0 flow's global routing (40% and 20%), while every other net is set dont_touch. These nets run from registers near the east edge to the north pins, up to about 1.6 mm, so they need buffers, and the margins leave room for routed wires that run longer than their global routes. Electrical repair, setup repair and hold repair with a margin of 0.05 ns then insert and resize buffers and gates across the block. Hold is repaired with ``scan_en`` and ``test_mode`` free, as in the A0 flow. No buffer is removed.
 5. Every instance that kept its cell is locked during detailed placement, so only new and resized instances move. The incremental global routing is then closed and opened again, and every net that the ECO changed is repaired once more, alone and with the same margins, on its final global routes, because the incremental route lengthens some of the repaired nets. The cells that this repair adds or resizes are placed in the same way.
-6. Each net whose pins changed or moved loses its wires, and incremental global routing is closed. Detailed routing, up to three rounds of antenna repair and fill follow. A round is run while a net that the ECO routed breaks an antenna rule, and its repair is confined to those nets, since a repair of A0's own nets would change nets that B0 leaves alone. The wires of every clock net are written as FIXED for the detailed routing and the antenna rounds and as ROUTED again after them, because the detailed router rips up and moves ROUTED wires of nets that the ECO did not touch, and moved clock wires change the clock arrival.
+6. Each net whose pins changed or moved loses its wires, and incremental global routing is closed. Detailed routing, up to three rounds of antenna repair and fill follow. A round is run while a net that the ECO routed breaks an antenna rule, and its repair is confined to those nets, since a repair of A0's own nets would change nets that B0 leaves alone. The wires of every clock net stay ROUTED, so the detailed router may move those in the way of B0's nets, which changes the clock arrival. They were written FIXED for the routing and antenna rounds up to b0-route-8; on a detailed-route start that made met1 shorts between B0's nets and the FIXED clock wires that the router did not count, and without it the routing was clean with the clock arrival no worse (runs b0-proxy-1 and b0-proxy-2).
 7. The database, DEF and netlists are written, and the GDS is streamed from the DEF. Each corner is extracted by OpenRCX with the kit's rules for that corner (max at ss, nominal at tt, min at ff), as A0's final stage does, into one SPEF per corner for the project's own checks and the hand-off. The slack at the end is read on the ss extraction.
 
 The ECO reports the worst slack at the start, after the pin move and at the end, the pin order, the instance count, the change of clock arrival at every register at ss against the start, with the number of registers that moved by more than 10 ps, and the pins over a slew, capacitance or fanout limit on the nets that it routed.

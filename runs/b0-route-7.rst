@@ -52,4 +52,4 @@ The shorts against FIXED wires agree with what sign-off's notes on ECOs now say:
 - Every A0 wire held as a special wire, and B0's nets on met3 and met4 alone to keep them off the clock leaves on met1 and met2. The router stopped at once on DRT-0218 until the held nets' stored guides were cleared. It then went from 1,067 violations to 964 after 20 iterations. The wire path iterator leaves out the router's minimum-area patches, so those held wires lacked them; with the patches read from the wire data (7,402), it went from 12,935 to 1,243 after 14 iterations. With the A0 nets over B0's placed cells released (93 nets; 10 clock nets over them could not be), it went from 21,071 to 5,107 after 12 iterations, and with the global route laid after the hold, from 11,489 to 6,274 after 3. The report at iteration 5 named met3 spacing and shorts between B0's coordinate nets and held A0 wires and supply via stacks.
 - Only the clock nets held (3,079 nets, 63,266 shapes, 164 patches): 15,714 violations at the first iteration and 5,844 after 2 with B0's nets on met3 and met4 alone. With every layer open to them it went from 3,658 to 180 after 15 iterations, when it was stopped. At iteration 10, 191 of its 200 violations were met1 spacing and shorts against held clock wires, spread over the tag unit and the interpolator, on A0 nets that closing the incremental global route had stripped of their wires.
 
-None of these made a B0 database. eco/b0.tcl on main is still that of 2638ebe, which made b0-route-7; the script of the last trial is kept on the branch b0-held-clock-trial (commit c0eedd6). The likely next step is to keep the closing incremental global route from stripping untouched A0 nets, so that only B0's own nets meet the held clock wires.
+None of these made a B0 database. eco/b0.tcl on main stayed that of 2638ebe, which made b0-route-7, until it stopped writing the clock wires FIXED after b0-proxy-2 (runs/b0-proxy-1.rst); the script of the last trial is kept on the branch b0-held-clock-trial (commit c0eedd6). The likely next step is to keep the closing incremental global route from stripping untouched A0 nets, so that only B0's own nets meet the held clock wires.

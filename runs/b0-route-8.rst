@@ -1,7 +1,7 @@
 b0-route-8: the B0 ECO on a0-route-7 after its patch round
 ==========================================================
 
-eco/b0.tcl of main (that of 2638ebe, which made b0-route-7) was run on the final database of a0-route-7 after its patch round (build folder a0r7d), with A0's own ss extraction as the starting parasitics, at 6 threads, in build folder b0_a0r7p; the GDS followed with flow/stream.sh. Both ended without error.
+eco/b0.tcl of main at the time (that of 2638ebe, which made b0-route-7) was run on the final database of a0-route-7 after its patch round (build folder a0r7d), with A0's own ss extraction as the starting parasitics, at 6 threads, in build folder b0_a0r7p; the GDS followed with flow/stream.sh. Both ended without error.
 
 =============================================== ==============================
 Figure                                          b0-route-8
