@@ -172,7 +172,7 @@ B0 is an I/O ECO of A0's final database. The RTL, the ports, the outline, the po
 
 The coordinate bus moves from the upper east edge on met3 to the eastern 800 um of the north edge on met2, with the outputs in the order of the mean x position of the registers that they come from and ``coord_ready`` by the logic behind its input buffer. The top takes more of the cycle on the coordinate bus (6.67 ns in and out, against 4.85 ns) and on the inputs of the AXI4 read master (6.67 ns, against 5.45 ns), so B0 leaves the block less time on those paths. Cells that keep their master stay where they are, and the routing is changed incrementally.
 
-The ECO holds every buffer, inverter and net of the clock trees in place and in size. Their wires stay ROUTED while it routes, so the detailed router may move a clock wire that lies in the way of B0's new nets; holding them FIXED made shorts that the router did not count, and held the clock arrival no closer (runs/b0-proxy-1.rst). ``make compare-clocks`` compares the clock arrival at every flip-flop and SRAM clock pin of B0 with A0 at ss and at ff, each revision with its own parasitics and each corner in a session of its own. It fails on a difference of more than 10 ps at any pin, and on any pin that is missing in one revision or has no clock arrival. Its figures are written to ``build/checks/compare_clocks/compare_clocks.figures``.
+The ECO holds every buffer, inverter and net of the clock trees in place and in size. Their wires stay ROUTED while it routes, so the detailed router may move a clock wire that lies in the way of B0's new nets; holding them FIXED made shorts that the router did not count, and held the clock arrival no closer (runs b0-proxy-1 and b0-proxy-2). ``make compare-clocks`` compares the clock arrival at every flip-flop and SRAM clock pin of B0 with A0 at ss and at ff, each revision with its own parasitics and each corner in a session of its own. It fails on a difference of more than 10 ps at any pin, and on any pin that is missing in one revision or has no clock arrival. Its figures are written to ``build/checks/compare_clocks/compare_clocks.figures``.
 
 ============================= ===================================================================
 View                          Difference of B0 from A0
