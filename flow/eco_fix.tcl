@@ -28,7 +28,10 @@ puts $summary [slack_line routed]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_routed.rpt
 lassign [eco_snapshot $block] masters before
 remove_fillers
-global_route -start_incremental
+# No incremental global route in this session: in a0-make-2's third try, the setup repair below stopped with GRT-0703
+# (no segment at a pin position) when the incremental router merged the routes of the two nets of a buffer that the
+# repair removed; without it the repair ran to the end. The nets that this session makes or changes lose their wires
+# (eco_place_and_rewire) and get guides from one global route at the end, which routes only nets without wires.
 
 # buffers that drive nothing
 # The ECO round moves a clock gate up the tree when its registers are late; a leaf buffer that drove only that gate is
@@ -263,6 +266,6 @@ puts $summary "upper layers: [dict size $upper] clock nets over $upper_slew_targ
     ([join [lmap {name slew} $upper {format "%s %.3f" $name $slew}] {, }]), [llength $names] nets to route on them"
 
 eco_place_and_rewire $block $masters $before
-global_route -end_incremental
+global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_congestion
 close $summary
 save_stage eco_fix_repair

@@ -16,3 +16,26 @@ Second try (from 09:10 UTC)
 ---------------------------
 
 Started with the flow of 5e30e55 on the same build folder; its ECO round's first session gave the same figures, and its hold session the same repair at ff (-0.572 to +0.050 ns). Its first detailed route reached 0 violations at 11:23 UTC, about 2 h 10 min in, after 49 iterations; the upper-layer route and the antenna rounds, where the first try stopped, had not run when the session had to land, so whether 5e30e55 mends the stop is not known. The run ends with the session, and the next ``make final`` runs the ECO round again from its start (the round has one stamp).
+
+Third try (2026-12-24, 11:50 to 16:38 UTC)
+-------------------------------------------
+
+``make final`` again on the same build folder, flow of b9a5d50 (scripts as at 5e30e55), 8 threads. The ECO round ran through all three sessions and wrote its stamp; the fix round stopped in its ss session.
+
+- ECO round, first two sessions: the same figures as the first try (setup +0.010 ns, hold +0.071 ns at ss after repair; the same three clock nets listed and split, six nets for the upper-layer route).
+- ECO round, hold session (15,865 s): hold at ff -0.572 ns before repair and +0.050 ns after, with 2 hold buffers, as before. The first detailed route reached 0 violations. The upper-layer route of the six nets, with 13 diodes beside their sinks and no other net without wires, reached 0 violations with a congested global route (GRT-0115, allowed). The global route on every layer that 5e30e55 added followed it.
+- The detailed route after the first antenna round then read its guides without DRT-0352 and ran to 0 violations. The first try had stopped at that step, so the stop did not come back with 5e30e55. That does not prove the change is what mended it: a side test that might have shown it is described below.
+- Antenna rounds: 341 nets, then 18, then 2, with 710, 31 and 2 diodes. Each detailed route ended at 0 violations, and the final check found 0 antenna violations.
+- Fix round, extraction session: 133 s. Its ss session read the ECO round's routed result at ss with the round's own extraction: setup -1.234 ns (TNS -108.685), hold -0.202 ns. a0-route-7 read -0.760 ns and -0.065 ns at the same point. The worst endpoint is ``u_regs/lite_rdata[12]``; the paths were not read further.
+- After useful skew, setup was still -1.234 ns (TNS -24.035). The setup repair then stopped in its first pass with GRT-0703 (no segment was found in the routing that connects to the pin position), at 192 s.
+
+The GRT-0703 stop was probed in three runs of a copy of flow/eco_fix.tcl in a scratch folder, on the same ECO database; none wrote a database:
+
+- With the guides of the six upper-layer nets cleared before the incremental global route: the same stop. So the stop does not come from those nets' guides.
+- With no incremental global route (neither ``-start_incremental`` nor ``-end_incremental``): the repair ran to the end. It removed 5 buffers, inserted 6, resized 16 and swapped pins on 3 for setup, and setup at ss reached +0.045 ns. Hold repair at ss gave +0.071 ns with 7 buffers and 2 resizes, and 9 slew violations were mended. These are estimates on placement for the changed nets.
+- The same, carried on to the end of the session's edits (split of clock nets, placement and the loss of wires on changed nets), then one ordinary global route: 13 s, with a congested route (GRT-0115, allowed). All 647 nets without wires got guides, and none of the 756,943 guides was marked congested.
+- The message comes from the incremental router's merging of two nets' routes, and this repair was the first to remove buffers. The likely cause is therefore the merge at a removed buffer; the net it failed on was not found.
+
+The side test of DRT-0352 took a0-trunk-3's database and did the upper-layer route again, with and without the global route of 5e30e55. Neither run had a congested guide after the upper-layer global route. Both were stopped in their detailed routes, still at 119 violations after 6 iterations at 3 threads, before the antenna repair they were meant to test, so they decide nothing.
+
+From these probes, flow/eco_fix.tcl now works without the incremental global route. The nets that its ss session makes or changes lose their wires as before and get their guides from one global route at the end of the session. The next ``make final`` starts at the fix round, since the ECO round's stamp stands.

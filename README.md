@@ -60,7 +60,7 @@ The project needs the sign-off command `signoff` (version 1.6), OpenROAD, OpenRO
 
 ## Status
 
-`make signoff` builds A0 to GDS (stages cts, hold, global_route, detail_route, eco, eco_fix, eco_patch, final), makes B0 from A0's final database (`make b0`, with its instance count printed), and runs sign-off on both configurations with the own checks: scan-flush, reset-x, check-clocks and check-outline with their bad cases on A0, check-clocks and check-outline on B0, check-b0-budgets and compare-clocks with their bad cases. No run of it as a whole from a clean checkout has been made: in run a0-route-7 synthesis to hold took about 14 minutes, global routing about 35, detailed routing about two hours, the ECO round 3.6 hours, the fix round 2.2 hours and the patch round about 1.9 hours at 8 threads, nearly all of the last three in routing and antenna rounds. The figures above come from the same scripts, run stage by stage by hand with the makefiles' commands (records in runs/a0-route-7.rst, runs/b0-route-7.rst and runs/b0-route-8.rst). The whole would take about 12 hours at 8 threads, more than one working session, so it finishes only where the build folder survives between sessions. Run a0-make-1 rebuilt A0 by `make final` from an empty build folder on a new machine: through the ECO round's first session, as far as it ran in one session, every figure equalled a0-route-7's (runs/a0-make-1.rst). Run a0-make-2, `make final` on that build folder with the ECO round's new mending of clock nets over the slew limit, stopped in the ECO hold session's first antenna round with DRT-0352 (guides congested) after the new upper-layer route; the flow was changed for it, and a second try reached the end of the hold session's first detailed route but not the upper-layer route or the antenna rounds before the session landed, so the change is not yet shown to mend the stop (runs/a0-make-2.rst).
+`make signoff` builds A0 to GDS (stages cts, hold, global_route, detail_route, eco, eco_fix, eco_patch, final), makes B0 from A0's final database (`make b0`, with its instance count printed), and runs sign-off on both configurations with the own checks: scan-flush, reset-x, check-clocks and check-outline with their bad cases on A0, check-clocks and check-outline on B0, check-b0-budgets and compare-clocks with their bad cases. No run of it as a whole from a clean checkout has been made: in run a0-route-7 synthesis to hold took about 14 minutes, global routing about 35, detailed routing about two hours, the ECO round 3.6 hours, the fix round 2.2 hours and the patch round about 1.9 hours at 8 threads, nearly all of the last three in routing and antenna rounds. The figures above come from the same scripts, run stage by stage by hand with the makefiles' commands (records in runs/a0-route-7.rst, runs/b0-route-7.rst and runs/b0-route-8.rst). The whole would take about 12 hours at 8 threads, more than one working session, so it finishes only where the build folder survives between sessions. Run a0-make-1 rebuilt A0 by `make final` from an empty build folder on a new machine: through the ECO round's first session, as far as it ran in one session, every figure equalled a0-route-7's (runs/a0-make-1.rst). Run a0-make-2, `make final` on that build folder with the ECO round's new mending of clock nets over the slew limit, stopped in the ECO hold session's first antenna round with DRT-0352 (guides congested) after the new upper-layer route; the flow was changed for it. A third try ran the whole ECO round, with no DRT-0352 and 0 violations and 0 antenna violations at its end. The fix round then stopped in its setup repair with GRT-0703 in the incremental global route. The fix round now works without the incremental route; that change has not yet run in make (runs/a0-make-2.rst).
 
 `make handoff` built every view of both revisions from the final databases of a0-route-7 after its fix round and of b0-route-7 (GDS, LEF abstract, Liberty models at ss, tt and ff, netlists, SPEF of each corner, SDC of each mode, pin order), and make handoff-model-bad saw the models' guard stop on a SPEF without one net.
 
