@@ -39,3 +39,15 @@ The GRT-0703 stop was probed in three runs of a copy of flow/eco_fix.tcl in a sc
 The side test of DRT-0352 took a0-trunk-3's database and did the upper-layer route again, with and without the global route of 5e30e55. Neither run had a congested guide after the upper-layer global route. Both were stopped in their detailed routes, still at 119 violations after 6 iterations at 3 threads, before the antenna repair they were meant to test, so they decide nothing.
 
 From these probes, flow/eco_fix.tcl now works without the incremental global route. The nets that its ss session makes or changes lose their wires as before and get their guides from one global route at the end of the session. The next ``make final`` starts at the fix round, since the ECO round's stamp stands.
+
+Fourth try (2026-12-24, from 17:00 UTC)
+---------------------------------------
+
+``make final`` with a99ed90 started at the fix round. Its extraction session and its ss session ran to the end, and the ss session wrote its database. Figures at ss (reports/eco_fix/slack.txt):
+
+- Routed: setup -1.234 ns (TNS -108.685), hold -0.202 ns.
+- Before the repair: 1 unloaded buffer removed, one npc.2 pair moved, and 4 of 4 clock drivers upsized for slew at tt. Useful skew delayed 289, 147 and 19 gates in three passes, and setup stayed at -1.234 ns (TNS -24.035).
+- Repaired: setup +0.045 ns, hold +0.071 ns, on placement estimates for the changed nets.
+- No clock net was over 0.70 ns at ss, so none was listed for the upper-layer route.
+
+Its hold session (routing and antenna rounds, about two hours) had started when the session had to land, and the run ends with the session. The fix round has one stamp, so the next ``make final`` runs the round again from its start.
