@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] eco_lib.tcl]
 # tag unit's long row-select logic meets a capture edge about 1.2 ns before the registers that launched it. This session
 # delays the clock of such a gate where its own registers can take it (useful skew), then repairs what is left.
 # It also mends what the ECO round left: a leaf buffer that drives nothing, a buffer that the round sized for an
-# unrouted net, clock pins over the slew target at tt, and hold at ss. flow/eco_hold.tcl then repairs hold at ff and
+# unrouted net, clock pins over the slew target at tt, and hold at ss. flow/eco_fix_hold.tcl then repairs hold at ff and
 # routes.
 if {$eco_round ne "eco_fix"} {
     error "the fix round runs with ECO_ROUND=eco_fix"
@@ -113,7 +113,7 @@ puts $summary "clock drivers over $clock_slew_target ns at tt, upsized: $upsized
 # A gate whose enable misses setup, or whose registers' inputs miss it, gets a delay cell in front of its clock pin,
 # which moves the gate's capture edge and its registers' clock later by the same amount. It is done only where every
 # path out of those registers keeps eco_skew_keep ns of setup slack after the delay, every path into them and into the
-# enable keeps as much hold slack at ss (flow/eco_hold.tcl repairs hold at ff), no register of a port path is among
+# enable keeps as much hold slack at ss (flow/eco_fix_hold.tcl repairs hold at ff), no register of a port path is among
 # them, and no register moves past eco_skew_spread ns after its clock's mean. The delay cell is the shortest of
 # eco_skew_cells that reaches eco_skew_target ns of slack, or the longest that keeps the others.
 proc gate_registers {gate} {

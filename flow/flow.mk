@@ -25,7 +25,7 @@ FLOW_KEY_global_route := $(call flow_key,flow/global_route.tcl constraints/func.
 FLOW_KEY_detail_route := $(call flow_key,flow/detail_route.tcl $(FLOW_COMMON),$(FLOW_KEY_global_route))
 FLOW_KEY_eco := $(call flow_key,flow/eco_clocks.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_lib.tcl flow/eco_settings.tcl \
     flow/eco_session.tcl flow/extract.tcl constraints/func.sdc $(FLOW_COMMON),$(FLOW_KEY_detail_route))
-FLOW_KEY_eco_fix := $(call flow_key,flow/eco_clocks.tcl flow/eco_fix.tcl flow/eco_hold.tcl flow/eco_lib.tcl \
+FLOW_KEY_eco_fix := $(call flow_key,flow/eco_clocks.tcl flow/eco_fix.tcl flow/eco_fix_hold.tcl flow/eco_lib.tcl \
     flow/eco_settings.tcl flow/eco_session.tcl flow/extract.tcl constraints/func.sdc $(FLOW_COMMON),$(FLOW_KEY_eco))
 FLOW_KEY_eco_patch := $(call flow_key,flow/eco_patch_extract.tcl flow/eco_patch.tcl flow/eco_patch_antennas.tcl \
     flow/eco_lib.tcl flow/eco_settings.tcl flow/eco_session.tcl flow/extract.tcl constraints/func.sdc \
@@ -109,7 +109,8 @@ $(call flow_stamp,eco): | $(call flow_stamp,detail_route)
 	    > $(FLOW_LOGS)/eco_hold.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_hold.log; exit 1)
 	touch $@
 
-# fix round on the ECO round's routed database: the same three sessions, with flow/eco_fix.tcl at ss
+# fix round on the ECO round's routed database: three sessions like the ECO round's, with flow/eco_fix.tcl at ss and
+# flow/eco_fix_hold.tcl at ff
 $(call flow_stamp,eco_fix): | $(call flow_stamp,eco)
 	rm -f $(FLOW_STAMPS)/eco_fix.*
 	ECO_ROUND=eco_fix MACRO_VIEWS=$(FLOW_BUILD)/views $(call FLOW_TIME,eco_fix_clocks) $(FLOW_OPENROAD) \
@@ -117,7 +118,7 @@ $(call flow_stamp,eco_fix): | $(call flow_stamp,eco)
 	ECO_ROUND=eco_fix MACRO_VIEWS=$(FLOW_BUILD)/views $(call FLOW_TIME,eco_fix) $(FLOW_OPENROAD) flow/eco_fix.tcl \
 	    > $(FLOW_LOGS)/eco_fix.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_fix.log; exit 1)
 	ECO_ROUND=eco_fix FLOW_CORNER=ff MACRO_VIEWS=$(FLOW_BUILD)/views $(call FLOW_TIME,eco_fix_hold) $(FLOW_OPENROAD) \
-	    flow/eco_hold.tcl > $(FLOW_LOGS)/eco_fix_hold.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_fix_hold.log; exit 1)
+	    flow/eco_fix_hold.tcl > $(FLOW_LOGS)/eco_fix_hold.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_fix_hold.log; exit 1)
 	touch $@
 
 # patch round on the fix round's routed database, its nets routed with every other wire held

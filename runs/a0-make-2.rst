@@ -51,3 +51,12 @@ Fourth try (2026-12-24, from 17:00 UTC)
 - No clock net was over 0.70 ns at ss, so none was listed for the upper-layer route.
 
 Its hold session (routing and antenna rounds, about two hours) had started when the session had to land, and the run ends with the session. The fix round has one stamp, so the next ``make final`` runs the round again from its start.
+
+Fifth try (2026-12-24, 17:32 to 18:42 UTC)
+------------------------------------------
+
+``make final`` with 12b4ad8 (flow as a99ed90) started at the fix round again, 8 threads. The extraction session (190 s) and the ss session (311 s) gave exactly the fourth try's figures. The ss session's repair removed 5 buffers for setup, among them the delay cells that the ECO round's hold repair had chained on ``u_regs/lite_rdata[12]`` (seven ``dlygate4sd3_1`` of about 1.2 ns each at ss on the path from ``u_regs/g_count[5].g_saturate.count_q[12]``, read in a scratch timing session on the ECO round's result with the round's own extraction: setup -1.234 ns there, clk to lite_clk).
+
+Its hold session read hold at ff -0.067 ns (TNS -1.103) on 207 endpoints, scan data pins with scan free, and repaired them to +0.050 ns with 204 hold buffers. The useful skew of the ss session, which delays the clocks of late gates, is the likely source of these; it was not read further. Detailed routing started from 12,331 violations (6,075 and 5,577 after the next two iterations) and stopped after its fourth iteration, at 3,925 violations, with DRT-0206 (checkConnectivity error): one pin not visited on each of two nets, ``net28351`` into the scan-out buffer ``output24507`` (11 guides) and ``u_tags/_02148_`` from ``u_tags/_25827_`` (16 guides). Both cells kept their master and place through the ss session (read on both databases). The guides of the session's nets came from the closing incremental global route (``global_route -end_incremental``), the same router that stopped the third try with GRT-0703.
+
+Change for the sixth try: the fix round's hold session is now flow/eco_fix_hold.tcl, flow/eco_hold.tcl without the incremental global route and with one global route of the nets without wires after the placement, as in flow/eco_fix.tcl since a99ed90. The ECO round keeps flow/eco_hold.tcl, so its stage and stamp stand. The stop came in a rip-up iteration after three iterations that had passed the router's connectivity check, so that the guides caused it is likely but not proved.

@@ -1,0 +1,61 @@
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] eco_settings.tcl]
+source [file join [file dirname [info script]] eco_lib.tcl]
+
+# fix round, last session: hold at ff, then routing
+# The fix round's own copy of flow/eco_hold.tcl, without the incremental global route. In a0-make-2's fifth try the
+# ECO round's hold session, run for the fix round, repaired hold at ff with 204 buffers on scan data pins (-0.067 ns
+# before, after the ss session's useful skew), and its detailed routing then stopped after its fourth iteration with
+# DRT-0206 (checkConnectivity error): a pin not visited on two nets, net28351 into the scan-out buffer output24507 and
+# u_tags/_02148_, whose guides came from the closing incremental global route. The incremental router had already
+# stopped the fix round's ss session with GRT-0703 in the third try, and flow/eco_fix.tcl dropped it for one global
+# route of the nets without wires. This session does the same, so that every net it routes has guides from one whole
+# route of the current placement. That this is what mends the stop is not proved: the stop came in a rip-up iteration,
+# after three iterations that had passed the router's connectivity check. The ECO round keeps flow/eco_hold.tcl, whose
+# result is built.
+if {$corner ne "ff"} {
+    error "the fix round's hold session runs with FLOW_CORNER=ff"
+}
+if {$eco_round ne "eco_fix"} {
+    error "the fix round's hold session runs with ECO_ROUND=eco_fix"
+}
+load_stage ${eco_round}_repair
+source [file join [file dirname [info script]] eco_session.tcl]
+set reports $eco_reports
+read_spef $reports/route.ff.spef
+
+set summary [open $reports/slack.txt a]
+puts $summary "ff, extracted with the kit's min rules:"
+puts $summary [slack_line before]
+flush $summary
+lassign [eco_snapshot $block] masters before
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts $summary [slack_line repaired]
+flush $summary
+eco_place_and_rewire $block $masters $before
+# The nets without wires are those of either session; the whole route gives each of them guides to all its pins.
+global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_congestion
+
+eco_route $block $reports/drc.rpt
+# Clock nets that the first session listed over the upper-layer slew target are routed again on the upper layers
+# alone, ahead of the antenna rounds (flow/eco_lib.tcl).
+set upper [read_upper_nets $block $reports/upper_nets.txt]
+if {[llength $upper]} {
+    lassign [route_on_upper_layers $block $upper $eco_round $reports/drc.rpt] diodes others
+    puts $summary "upper layers: [join [lmap net $upper {$net getName}] {, }] routed on [join $upper_layers -],\
+        $diodes diodes beside their sinks, $others other nets without wires with them"
+}
+# Nets that detailed routing lengthened past the antenna ratio get diodes and are routed again.
+for {set round 0} {$round < 3 && [check_antennas -report_file $reports/antennas_$round.rpt]} {incr round} {
+    repair_antennas -iterations 5 -ratio_margin 10
+    eco_route $block $reports/drc.rpt
+}
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_antennas -report_file $reports/antennas.rpt
+check_placement -verbose
+global_connect
+close $summary
+save_stage $eco_round
