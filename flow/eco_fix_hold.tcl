@@ -39,7 +39,46 @@ eco_place_and_rewire $block $masters $before
 # The nets without wires are those of either session; the whole route gives each of them guides to all its pins.
 global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_congestion
 
-eco_route $block $reports/drc.rpt
+# In the sixth try the router stopped again with DRT-0206 after its fourth iteration, on the same two nets with the
+# same guide counts, although neither is a net of this round: both kept their A0 wires and guides, and the likely
+# cause is the rip-up of that iteration. The nets that it names lose their wires, get guides of their own from a global
+# route of the nets without wires, and the routing runs again, up to three times, from what the database holds after
+# the stop (whether the router has written any of its result by then was not read). The names are read from the
+# session's log, as flow/eco_lib.tcl does for DRT-1231.
+proc fix_route {block drc_report} {
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {eco_route $block $drc_report} message]} {
+            return
+        }
+        if {$attempt > 3 || ![string match *DRT-0206* $message] || [catch {file readlink /proc/self/fd/1} log]} {
+            error $message
+        }
+        set channel [open $log]
+        set text [read $channel]
+        close $channel
+        set names [dict create]
+        foreach {line name} [regexp -all -inline {checkConnectivity break, net (\S+)} $text] {
+            dict set names $name 1
+        }
+        foreach {line name} [regexp -all -inline -line {^Error: (\S+) \d+ pin not visited} $text] {
+            dict set names $name 1
+        }
+        set cleared 0
+        foreach name [dict keys $names] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+        if {!$cleared} {
+            error "$message, and no wire of the nets it names could be cleared"
+        }
+        puts "detailed routing stopped on DRT-0206, attempt $attempt: $cleared nets lost their wires\
+            ([join [dict keys $names] {, }])"
+        global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_congestion
+    }
+}
+fix_route $block $reports/drc.rpt
 # Clock nets that the first session listed over the upper-layer slew target are routed again on the upper layers
 # alone, ahead of the antenna rounds (flow/eco_lib.tcl).
 set upper [read_upper_nets $block $reports/upper_nets.txt]
@@ -51,7 +90,7 @@ if {[llength $upper]} {
 # Nets that detailed routing lengthened past the antenna ratio get diodes and are routed again.
 for {set round 0} {$round < 3 && [check_antennas -report_file $reports/antennas_$round.rpt]} {incr round} {
     repair_antennas -iterations 5 -ratio_margin 10
-    eco_route $block $reports/drc.rpt
+    fix_route $block $reports/drc.rpt
 }
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_antennas -report_file $reports/antennas.rpt

@@ -60,3 +60,10 @@ Fifth try (2026-12-24, 17:32 to 18:42 UTC)
 Its hold session read hold at ff -0.067 ns (TNS -1.103) on 207 endpoints, scan data pins with scan free, and repaired them to +0.050 ns with 204 hold buffers. The useful skew of the ss session, which delays the clocks of late gates, is the likely source of these; it was not read further. Detailed routing started from 12,331 violations (6,075 and 5,577 after the next two iterations) and stopped after its fourth iteration, at 3,925 violations, with DRT-0206 (checkConnectivity error): one pin not visited on each of two nets, ``net28351`` into the scan-out buffer ``output24507`` (11 guides) and ``u_tags/_02148_`` from ``u_tags/_25827_`` (16 guides). Both cells kept their master and place through the ss session (read on both databases). The guides of the session's nets came from the closing incremental global route (``global_route -end_incremental``), the same router that stopped the third try with GRT-0703.
 
 Change for the sixth try: the fix round's hold session is now flow/eco_fix_hold.tcl, flow/eco_hold.tcl without the incremental global route and with one global route of the nets without wires after the placement, as in flow/eco_fix.tcl since a99ed90. The ECO round keeps flow/eco_hold.tcl, so its stage and stamp stand. The stop came in a rip-up iteration after three iterations that had passed the router's connectivity check, so that the guides caused it is likely but not proved.
+
+Sixth try (2026-12-24, 18:57 to 19:20 UTC)
+------------------------------------------
+
+``make final`` with 8bddd5f, from the fix round. The extraction and ss sessions gave the same figures again. The hold session with its own global route read the same hold at ff and placed the same 204 buffers; detailed routing then started from 3,284 violations (1,545 and 1,293 after the next two iterations), about a quarter of the fifth try's 12,331, so the whole route's guides served the router better. It still stopped after its fourth iteration with DRT-0206, on the same two nets with the same guide counts (16 and 11). Neither net is one that the round changed: both kept their A0 wires and guides. The stop therefore does not come from the incremental route's guides; the likely cause is the router's rip-up in that iteration, which left a piece of each net's old wiring unconnected (the segments it lists lie on met1 and met2 at about (1,893, 1,123) um and on met3 at about (2,556, 33 to 77) um).
+
+Change for the seventh try: the fix round's hold session routes through a retry. On DRT-0206 the nets that the router names lose their wires and get guides from a global route of the nets without wires, and the routing runs again, up to three times.
