@@ -37,3 +37,8 @@ b0-budgets-4 (sign-off 1.6d, 2026-12-24, later session)
 -------------------------------------------------------
 
 Asked again in the next session, as the issue list asks of every 'tool:' row, with sign-off still at 1.6d: the same command on the same placed database (``-j 1``, 125 s). SIGNOFF PARTIAL, with sdc passed in full and the same three items as in b0-budgets-3 (input_delay/func and output_delay/func hold at 3 corners; unmatched: 0 tighter limits bind nothing). The row stays.
+
+b0-budgets-5 (sign-off 1.6d, 2026-12-24, evening session)
+--------------------------------------------------------
+
+Asked again, sign-off still at 1.6d: the same command on the same placed database (``-j 1``, 176 s, its own --out). SIGNOFF PARTIAL, with input_delay/func and output_delay/func holding at 3 corners under A0's functional constraints and unmatched passing (0 tighter limits bind nothing). The row stays.
