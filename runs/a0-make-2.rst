@@ -67,3 +67,30 @@ Sixth try (2026-12-24, 18:57 to 19:20 UTC)
 ``make final`` with 8bddd5f, from the fix round. The extraction and ss sessions gave the same figures again. The hold session with its own global route read the same hold at ff and placed the same 204 buffers; detailed routing then started from 3,284 violations (1,545 and 1,293 after the next two iterations), about a quarter of the fifth try's 12,331, so the whole route's guides served the router better. It still stopped after its fourth iteration with DRT-0206, on the same two nets with the same guide counts (16 and 11). Neither net is one that the round changed: both kept their A0 wires and guides. The stop therefore does not come from the incremental route's guides; the likely cause is the router's rip-up in that iteration, which left a piece of each net's old wiring unconnected (the segments it lists lie on met1 and met2 at about (1,893, 1,123) um and on met3 at about (2,556, 33 to 77) um).
 
 Change for the seventh try: the fix round's hold session routes through a retry. On DRT-0206 the nets that the router names lose their wires and get guides from a global route of the nets without wires, and the routing runs again, up to three times.
+
+Seventh try (2026-12-24, 19:24 to 21:10 UTC)
+--------------------------------------------
+
+``make final`` with b02ec80, from the fix round, 8 threads. The extraction (127 s) and ss sessions (208 s) gave the same figures again; the hold session took 4,785 s.
+
+- Hold at ff: -0.067 ns before, +0.050 ns after, with the same 204 hold buffers.
+- Detailed routing stopped after its fourth iteration with DRT-0206 on the same two nets, as in the sixth try. The retry cleared their wires and routed them globally, and the routing ran again. It started from 890 violations, not from the 3,284 of the first attempt, so the database held the stopped attempt's routing. It ended after 64 iterations at 450 violations, and did not converge: 351 shorts, 77 spacing, 20 recheck and 2 minimum-area violations, 338 of them on met1 and 94 on met2.
+- The antenna check found 9 nets, which got 24 diodes and 1 jumper. That round's routing also ended at 450 violations. The final antenna check found 0 nets, and the round wrote its stamp.
+- Nearly all of the 450 violations lie in the tag unit's east part, between about 2,100 and 2,700 um in x and 1,000 and 1,300 um in y. Most are shorts between A0 nets that the round did not change; the row select ``u_tags/g_lane_stage[2].row_sel[67]`` alone has 40.
+- That window holds 204 of the 455 clock delay cells that the ss session's useful skew placed. Its cell area is 84,112 um2 of 165,000 um2 (82,609 before the round), so the cells fit; the window's routing is what ran out. These counts come from scratch scripts run on the two databases.
+
+The patch round's extraction session (46 s) timed the fix round's routed result at ss: setup -1.208 ns (TNS -227.973), hold +0.016 ns. The ss session's own estimate had been +0.045 ns.
+
+A scratch timing session on that database with that extraction read the worst path. It runs from ``u_tags/g_lane_stage[0].row_sel[5]`` to the enable of ``u_tags_g_lane_stage_1__u_gate_u_cell_clone_48``. It loses about 2 ns at one net, ``u_tags/_11810_``, a nand2_2 driving one nor2_2: 1.739 ns of slew and 1.34 ns of delay. Neither cell changed. The net's extracted capacitance went from 49.7 fF on the ECO round's result to 206.7 fF, so the router re-laid this untouched net with a long detour. The net is also among the nets with violations (17).
+
+The fix round therefore fails for one reason: it adds more wiring than the tag unit's east region can take.
+- Its useful skew splits the clock nets of the late gates there.
+- Its hold repair adds buffers after them.
+- The detailed router can neither finish that region nor keep A0's nets in it short.
+
+The patch round started on this result. Its ss session moved 246 enables of ``u_tags/_00000_`` onto a chain of 54 buffers, among other edits. It was stopped while routing, at the end of the session, since its start did not route clean.
+
+Next:
+- Judge the fix round at its global route, by the congestion map of that region, before any detailed routing.
+- Keep the useful skew and the hold repair out of the region's overflow (fewer delay cells per gate cluster, or the delay put at the cluster's leaf buffer instead of at each gate).
+- The duplication between flow/eco_fix_hold.tcl and flow/eco_hold.tcl (the routing tail, about 20 lines) stays for now. Moving it into a shared procedure would change flow/eco_hold.tcl and so rebuild the ECO round.
