@@ -235,7 +235,7 @@ The SRAM clock pins take ``clk`` ungated and must not arrive later than their ca
 
 The block is flat, so its timing is flat: every path is timed in one netlist from pin to pin, with no timing model of a partition in between. The clock trees are built after placement at ss alone, and hold is repaired at ff in a session of its own, because with both corners loaded a generated clock's latency mixes them. Sign-off holds the registers on port paths to within 0.5 ns of their clock's mean arrival, and the clock-tree stage moves the clock pins of those registers and their clock gates toward that mean.
 
-A gate's lead is a cost to its own enable, which must arrive a lead earlier than a flip-flop's data would. On the routed database of run a0-route-7, after its ECO round, 264 of the 275 endpoints that missed setup were gate enables behind the tag unit's row-select logic. After the ECO round, the fix round (flow/eco_fix.tcl) therefore puts a delay cell (sky130_fd_sc_hd__clkbuf_2 or clkdlybuf4s15, 18, 25 or 50) in front of such a gate's clock pin where the gate's own flip-flops can take the later clock (useful skew): every path out of them keeps 0.15 ns of setup slack, every path into them and into the enable keeps 0.15 ns of hold slack at ss with scan free, no register on a port path is among them, and none moves past 1.2 ns after its clock's mean, against sign-off's 1.5 ns in the ``shift`` mode. Hold at ff is repaired after it. The record of run a0-route-7 gives the gates delayed and the result.
+A gate's lead is a cost to its own enable, which must arrive a lead earlier than a flip-flop's data would. On the routed database of run a0-route-7, after its ECO round, 264 of the 275 endpoints that missed setup were gate enables behind the tag unit's row-select logic. After the ECO round, the fix round (flow/eco_fix.tcl) therefore puts a delay cell (sky130_fd_sc_hd__clkbuf_2 or clkdlybuf4s15, 18, 25 or 50) in front of such a gate's clock pin where the gate's own flip-flops can take the later clock (useful skew): every path out of them keeps 0.15 ns of setup slack, every path into them and into the enable keeps 0.15 ns of hold slack at ss with scan free, no register on a port path is among them, and none moves past 1.2 ns after its clock's mean, against sign-off's 1.5 ns in the ``shift`` mode. Hold at ff is repaired after it. The record of run a0-route-7 gives the gates delayed and the result. In run a0-make-2 the same useful skew delayed 455 gates without moving the worst setup, and the extra clock wiring left the round's routing in the tag unit's east part at 450 violations, so the fix round no longer applies it (eco_fix_skew_passes 0 in flow/eco_fix.tcl), and the gate enables are left to timing repair and to the patch round.
 
 The gates whose own flip-flops have no such room take the time on the enable's side instead. The patch round (flow/eco_patch.tcl), after the fix round, traces each gate enable that misses setup by less than 0.05 ns back through buffers to the first logic cell, and gives the enables that meet there a chain of their own: a sky130_fd_sc_hd__buf_16 beside that cell and one at the enables' centre, one every 900 um on the line between. The stall term of the tag unit reached its gates through five or six buf_16 in series, each with its own load group, where two suffice for the distance. Where the enables that meet spread over more than 150 um (width and height of their box together), they are split at the median of the longer side until each group spans 150 um or less, and the last buffer of the chain is replaced by one buf_16 at the centre of each group, fed from the chain's last net, so that the depth of the chain stays the same (after a0-route-7's patch round one end buffer drove 19 enables over about 300 um, at 0.974 ns of slew). The same round gives each register that lies more than 100 um from its far buffer a sky130_fd_sc_hd__clkbuf_4 beside it, fed from the far buffer's own input, so that its clock pin sees a short wire.
 

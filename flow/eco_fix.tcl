@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] eco_lib.tcl]
 # Sign-off on a0-route-7 after the ECO round still missed setup by 0.760 ns, on 275 endpoints of which 264 are the
 # enables of clock gates: the gate takes its clock one level above its registers, so an enable that comes through the
 # tag unit's long row-select logic meets a capture edge about 1.2 ns before the registers that launched it. This session
-# delays the clock of such a gate where its own registers can take it (useful skew), then repairs what is left.
+# repairs them by timing repair; its useful skew for such gates (below) is off since a0-make-2.
 # It also mends what the ECO round left: a leaf buffer that drives nothing, a buffer that the round sized for an
 # unrouted net, clock pins over the slew target at tt, and hold at ss. flow/eco_fix_hold.tcl then repairs hold at ff and
 # routes.
@@ -110,6 +110,12 @@ foreach inst $drivers {
 puts $summary "clock drivers over $clock_slew_target ns at tt, upsized: $upsized of [llength $drivers]"
 
 # useful skew on clock-gate enables
+# Off since a0-make-2 (eco_fix_skew_passes 0). On that run's ECO result the three passes delayed 455 gates but left the
+# worst setup at -1.234 ns, and the repair after them reached +0.045 ns against +0.043 ns without them (a scratch run of
+# this session), while they made 647 nets new or changed against 78 and 85 congested gcells in the closing global route
+# against 29, most in the tag unit's east part. With them the round's routing there ended at 450 violations and its
+# routed setup at -1.208 ns (runs/a0-make-2.rst, seventh try). The procedures stay for a start with routing room.
+set eco_fix_skew_passes 0
 # A gate whose enable misses setup, or whose registers' inputs miss it, gets a delay cell in front of its clock pin,
 # which moves the gate's capture edge and its registers' clock later by the same amount. It is done only where every
 # path out of those registers keeps eco_skew_keep ns of setup slack after the delay, every path into them and into the
@@ -165,7 +171,7 @@ foreach cell [get_cells -hierarchical *] {
 }
 # Setup is read in the functional mode, and hold with scan free, so that the scan data pins count.
 set delayed 0
-for {set pass 0} {$pass < 3} {incr pass} {
+for {set pass 0} {$pass < $eco_fix_skew_passes} {incr pass} {
     # gates whose enable misses, and gates of registers whose inputs miss
     set late [dict create]
     foreach gate $gates {

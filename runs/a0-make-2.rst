@@ -94,3 +94,21 @@ Next:
 - Judge the fix round at its global route, by the congestion map of that region, before any detailed routing.
 - Keep the useful skew and the hold repair out of the region's overflow (fewer delay cells per gate cluster, or the delay put at the cluster's leaf buffer instead of at each gate).
 - The duplication between flow/eco_fix_hold.tcl and flow/eco_hold.tcl (the routing tail, about 20 lines) stays for now. Moving it into a shared procedure would change flow/eco_hold.tcl and so rebuild the ECO round.
+
+The fix round judged at its global route (scratch, 21:09 to 21:15 UTC)
+-----------------------------------------------------------------------
+
+Two copies of flow/eco_fix.tcl of b02ec80 ran on the same ECO result, each in its own scratch build folder at 3 threads, with a congestion report added to the session's closing global route. One was unchanged. The other skipped the useful-skew passes.
+
+=========================================== ======================= =======================
+Figure (ss session, estimates)              with useful skew        without
+=========================================== ======================= =======================
+Setup after the skew passes                 -1.234 ns (TNS -24.035) -1.234 ns (TNS -108.679)
+Setup and hold after repair                 +0.045 ns, +0.071 ns    +0.043 ns, +0.071 ns
+Nets new or changed                         647                     78
+Congested gcells in the closing global route 85 (overflow 86)       29 (overflow 29)
+=========================================== ======================= =======================
+
+The useful skew lowers the total negative slack before the repair but not the worst slack, and the repair reaches the same figure without it. It costs eight times the changed nets and three times the overflow, in the region where the seventh try's routing failed. Every congested gcell of either run has a capacity of 0 left, so even the 78 nets meet A0's full routing there.
+
+The fix round now runs without the useful skew (``eco_fix_skew_passes 0`` in flow/eco_fix.tcl). The eighth try, ``make final`` from the fix round with that change, started at 21:16 UTC.
