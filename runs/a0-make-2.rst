@@ -88,7 +88,7 @@ The fix round therefore fails for one reason: it adds more wiring than the tag u
 - Its hold repair adds buffers after them.
 - The detailed router can neither finish that region nor keep A0's nets in it short.
 
-The patch round started on this result. Its ss session moved 246 enables of ``u_tags/_00000_`` onto a chain of 54 buffers, among other edits. It was stopped while routing, at the end of the session, since its start did not route clean.
+The patch round started on this result. Its ss session moved 246 enables of ``u_tags/_00000_`` onto a chain of 54 buffers, among other edits. It was stopped by hand at 21:16 UTC while routing, since its start did not route clean.
 
 Next:
 - Judge the fix round at its global route, by the congestion map of that region, before any detailed routing.
