@@ -112,3 +112,18 @@ Congested gcells in the closing global route 85 (overflow 86)       29 (overflow
 The useful skew lowers the total negative slack before the repair but not the worst slack, and the repair reaches the same figure without it. It costs eight times the changed nets and three times the overflow, in the region where the seventh try's routing failed. Every congested gcell of either run has a capacity of 0 left, so even the 78 nets meet A0's full routing there.
 
 The fix round now runs without the useful skew (``eco_fix_skew_passes 0`` in flow/eco_fix.tcl). The eighth try, ``make final`` from the fix round with that change, started at 21:16 UTC.
+
+Eighth try (2026-12-24, from 21:16 UTC)
+---------------------------------------
+
+``make final`` with 4cb8e9e, from the fix round, 8 threads, without the useful skew. Figures (reports/eco_fix/slack.txt):
+
+- Extraction session: 184 s. ss session: 216 s. The ss session repaired setup to +0.043 ns and hold to +0.071 ns at ss, on estimates.
+- Hold session: hold at ff read -0.056 ns before repair and +0.050 ns after, with 86 hold buffers (204 with the skew). 169 nets were new or changed.
+- The closing global route again reported congestion (GRT-0115, allowed).
+- Detailed routing went 1,543, 381, 399 violations and then stopped with DRT-0206 once more. It named the same two nets as before and a third, ``u_tags/_10912_``. Those two nets have now broken in every try since the fifth, so the fault is tied to them, not to the round's guides; the cause was not found.
+- The retry started from 345 violations and was at 172 after 25 iterations, at 22:13 UTC, falling slowly.
+
+Detailed routing had not ended when the session had to land, so the stop ends the run. The round has one stamp, so the next ``make final`` runs it again from its start.
+
+Where the remaining violations lie was not read, since the router writes its report only at the end. Going by the seventh try, they are likely in the tag unit's east part again. If so, the fix round needs routing room there before it reroutes anything. A shorter answer may be to hold A0's nets in that region and route the round's nets around it; that was not tried.
