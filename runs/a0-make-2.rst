@@ -64,7 +64,7 @@ Change for the sixth try: the fix round's hold session is now flow/eco_fix_hold.
 Sixth try (2026-12-24, 18:57 to 19:20 UTC)
 ------------------------------------------
 
-``make final`` with 8bddd5f, from the fix round. The extraction and ss sessions gave the same figures again. The hold session with its own global route read the same hold at ff and placed the same 204 buffers; detailed routing then started from 3,284 violations (1,545 and 1,293 after the next two iterations), about a quarter of the fifth try's 12,331, so the whole route's guides served the router better. It still stopped after its fourth iteration with DRT-0206, on the same two nets with the same guide counts (16 and 11). Neither net is one that the round changed: both kept their A0 wires and guides. The stop therefore does not come from the incremental route's guides; the likely cause is the router's rip-up in that iteration, which left a piece of each net's old wiring unconnected (the segments it lists lie on met1 and met2 at about (1,893, 1,123) um and on met3 at about (2,556, 33 to 77) um).
+``make final`` with 8bddd5f, from the fix round. The extraction and ss sessions gave the same figures again. The hold session with its own global route read the same hold at ff and placed the same 204 buffers; detailed routing then started from 3,284 violations (1,545 and 1,293 after the next two iterations), about a quarter of the fifth try's 12,331, so the whole route's guides served the router better. It still stopped after its fourth iteration with DRT-0206, on the same two nets with the same guide counts (16 and 11). Both nets kept their A0 wires through the ss session (read on its database); whether the hold session's repair changed them was not read. Since the stop came back with guides from a whole route, it does not come from the incremental route's guides alone; the likely cause is the router's rip-up in that iteration, which left a piece of each net's old wiring unconnected (the segments it lists lie on met1 and met2 at about (1,893, 1,123) um and on met3 at about (2,556, 33 to 77) um).
 
 Change for the seventh try: the fix round's hold session routes through a retry. On DRT-0206 the nets that the router names lose their wires and get guides from a global route of the nets without wires, and the routing runs again, up to three times.
 
@@ -121,7 +121,7 @@ Eighth try (2026-12-24, from 21:16 UTC)
 - Extraction session: 184 s. ss session: 216 s. The ss session repaired setup to +0.043 ns and hold to +0.071 ns at ss, on estimates.
 - Hold session: hold at ff read -0.056 ns before repair and +0.050 ns after, with 86 hold buffers (204 with the skew). 169 nets were new or changed.
 - The closing global route again reported congestion (GRT-0115, allowed).
-- Detailed routing went 1,543, 381, 399 violations and then stopped with DRT-0206 once more. It named the same two nets as before and a third, ``u_tags/_10912_``. Those two nets have now broken in every try since the fifth, so the fault is tied to them, not to the round's guides; the cause was not found.
+- Detailed routing went 1,543, 381, 399 violations and then stopped with DRT-0206 once more. It named the same two nets as before and a third, ``u_tags/_10912_``. Those two nets have now broken in every try since the fifth, with and without the useful skew, so the fault is tied to them or their surroundings; the cause was not found.
 - The retry started from 345 violations and was at 172 after 25 iterations, at 22:13 UTC, falling slowly.
 
 Detailed routing had not ended when the session had to land, so the stop ends the run. The round has one stamp, so the next ``make final`` runs it again from its start.
