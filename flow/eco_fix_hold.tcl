@@ -41,10 +41,11 @@ global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_conges
 
 # In the sixth try the router stopped again with DRT-0206 after its fourth iteration, on the same two nets with the
 # same guide counts; both kept their A0 wires through the ss session (whether this session's hold repair changed them
-# was not read), and the likely cause is the rip-up of that iteration. The nets that it names lose their wires, get guides of their own from a global
-# route of the nets without wires, and the routing runs again, up to three times, from what the database holds after
-# the stop (whether the router has written any of its result by then was not read). The names are read from the
-# session's log, as flow/eco_lib.tcl does for DRT-1231.
+# was not read), and the likely cause is the rip-up of that iteration. The nets that it names lose their wires, get
+# guides of their own from a global route of the nets without wires, and the routing runs again, up to three times,
+# from what the database holds after the stop: in the seventh try the retry started from 890 violations against the
+# first attempt's 3,284, so the stopped attempt's routing was kept. The names are read from the session's log, as
+# flow/eco_lib.tcl does for DRT-1231.
 proc fix_route {block drc_report} {
     for {set attempt 1} {1} {incr attempt} {
         if {![catch {eco_route $block $drc_report} message]} {
