@@ -122,7 +122,7 @@ Eighth try (2026-12-24, from 21:16 UTC)
 - Hold session: hold at ff read -0.056 ns before repair and +0.050 ns after, with 86 hold buffers (204 with the skew). 169 nets were new or changed.
 - The closing global route again reported congestion (GRT-0115, allowed).
 - Detailed routing went 1,543, 381, 399 violations and then stopped with DRT-0206 once more. It named the same two nets as before and a third, ``u_tags/_10912_``. Those two nets have now broken in every try since the fifth, with and without the useful skew, so the fault is tied to them or their surroundings; the cause was not found.
-- The retry started from 345 violations and was at 172 after 25 iterations, at 22:13 UTC, falling slowly.
+- The retry started from 345 violations and reached 172 after 25 iterations (22:13 UTC). It was still at 172 after 40 iterations (22:31 UTC), so it had stopped converging.
 
 Detailed routing had not ended when the session had to land, so the stop ends the run. The round has one stamp, so the next ``make final`` runs it again from its start.
 
