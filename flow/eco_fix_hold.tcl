@@ -39,122 +39,9 @@ eco_place_and_rewire $block $masters $before
 # The nets without wires are those of either session; the whole route gives each of them guides to all its pins.
 global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_congestion
 
-# In the sixth try the router stopped again with DRT-0206 after its fourth iteration, on the same two nets with the
-# same guide counts; both kept their A0 wires through the ss session (whether this session's hold repair changed them
-# was not read), and the likely cause is the rip-up of that iteration. The nets that it names lose their wires, get
-# guides of their own from a global route of the nets without wires, and the routing runs again, up to three times,
-# from what the database holds after the stop: in the seventh try the retry started from 890 violations against the
-# first attempt's 3,284, so the stopped attempt's routing was kept. The names are read from the session's log, as
-# flow/eco_lib.tcl does for DRT-1231.
-# In the eighth try the retry reached 172 violations at its 18th iteration and stayed there, with the same wire length,
-# through its 40th: the router kept reworking the same spots in the tag unit's east part. In the seventh try's report
-# (450 violations), 404 of them lay between two nets, on 209 nets in all, and two nets had 40 each. So the routing now
-# runs in cycles: an attempt stops after fix_route_iterations iterations, the nets that its report names lose their
-# wires (clock nets only where a violation names no other net), a global route gives them new guides, and the next
-# attempt starts from there. After fix_route_cycles such cycles the last attempt runs the router's full schedule.
-set fix_route_iterations 20
-set fix_route_cycles 3
-set fix_clock_nets [clock_network $block]
-# the nets of a detailed-route report's violations, clock nets only where nothing else is named, and the count of
-# violations
-proc violation_nets {block report} {
-    global fix_clock_nets
-    if {![file exists $report]} {
-        error "detailed routing wrote no report $report"
-    }
-    set nets [dict create]
-    set count 0
-    set channel [open $report]
-    while {[gets $channel line] >= 0} {
-        if {[string match "violation type:*" $line]} {
-            incr count
-            continue
-        }
-        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-        set named {}
-        foreach source [regexp -all -inline {\S+} $sources] {
-            if {![regexp {^net:(.+)$} $source -> name]} continue
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                set net [$block findNet [string map {\\ {}} $name]]
-            }
-            if {$net eq "NULL"} {
-                error "violation report $report names net $name, which is not in the database"
-            }
-            if {[$net getSigType] ni {POWER GROUND}} {
-                lappend named $net
-            }
-        }
-        set data {}
-        foreach net $named {
-            if {![dict exists $fix_clock_nets [$net getName]]} {
-                lappend data $net
-            }
-        }
-        foreach net [expr {[llength $data] ? $data : $named}] {
-            dict set nets [$net getName] $net
-        }
-    }
-    close $channel
-    return [list $count [dict values $nets]]
-}
-proc fix_route {block drc_report} {
-    global fix_route_iterations fix_route_cycles summary
-    set cycles 0
-    set stops 0
-    while {1} {
-        set last [expr {$cycles >= $fix_route_cycles}]
-        set limit [expr {$last ? {} : [list -droute_end_iter $fix_route_iterations]}]
-        if {[catch {detailed_route -output_drc $drc_report -verbose 1 {*}$limit} message]} {
-            if {[incr stops] > 3 || ![string match *DRT-0206* $message] || \
-                [catch {file readlink /proc/self/fd/1} log]} {
-                error $message
-            }
-            set channel [open $log]
-            set text [read $channel]
-            close $channel
-            set names [dict create]
-            foreach {line name} [regexp -all -inline {checkConnectivity break, net (\S+)} $text] {
-                dict set names $name 1
-            }
-            foreach {line name} [regexp -all -inline -line {^Error: (\S+) \d+ pin not visited} $text] {
-                dict set names $name 1
-            }
-            set cleared 0
-            foreach name [dict keys $names] {
-                set net [$block findNet $name]
-                if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
-            }
-            if {!$cleared} {
-                error "$message, and no wire of the nets it names could be cleared"
-            }
-            puts "detailed routing stopped on DRT-0206, stop $stops: $cleared nets lost their wires\
-                ([join [dict keys $names] {, }])"
-            puts $summary "routing: DRT-0206, $cleared nets lost their wires ([join [dict keys $names] {, }])"
-            flush $summary
-            global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_congestion
-            continue
-        }
-        lassign [violation_nets $block $drc_report] count nets
-        puts $summary "routing: [expr {$last ? {full schedule} : "$fix_route_iterations iterations"}], $count\
-            violations on [llength $nets] nets"
-        flush $summary
-        if {!$count || $last || ![llength $nets]} {
-            return
-        }
-        incr cycles
-        foreach net $nets {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        puts "routing cycle $cycles: [llength $nets] nets of $count violations lost their wires"
-        global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_congestion
-    }
-}
-fix_route $block $reports/drc.rpt
+# Routing in cycles, with the stops of DRT-0206 and DRT-1231 mended (flow/eco_route_cycles.tcl).
+source [file join [file dirname [info script]] eco_route_cycles.tcl]
+route_in_cycles $block $reports/drc.rpt $summary
 # Clock nets that the first session listed over the upper-layer slew target are routed again on the upper layers
 # alone, ahead of the antenna rounds (flow/eco_lib.tcl).
 set upper [read_upper_nets $block $reports/upper_nets.txt]
@@ -166,7 +53,7 @@ if {[llength $upper]} {
 # Nets that detailed routing lengthened past the antenna ratio get diodes and are routed again.
 for {set round 0} {$round < 3 && [check_antennas -report_file $reports/antennas_$round.rpt]} {incr round} {
     repair_antennas -iterations 5 -ratio_margin 10
-    fix_route $block $reports/drc.rpt
+    route_in_cycles $block $reports/drc.rpt $summary
 }
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_antennas -report_file $reports/antennas.rpt

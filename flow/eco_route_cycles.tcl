@@ -1,0 +1,145 @@
+# Detailed routing of a round's nets on a routed database, in cycles, for the fix round's hold session
+# (flow/eco_fix_hold.tcl) and the patch round (flow/eco_patch.tcl, flow/eco_patch_antennas.tcl).
+#
+# Stops. In a0-make-2 (sixth to eighth tries) the router stopped with DRT-0206 (checkConnectivity error) after its fourth
+# iteration, each time on u_tags/_02148_ and net28351, which kept their A0 wires through the fix round's ss session;
+# the likely cause is the rip-up of that iteration. The nets that it names lose their wires, get guides from a global
+# route of the nets without wires, and the routing runs again from what the database holds after the stop: in the
+# seventh try the retry started from 890 violations against the first attempt's 3,284, so the stopped attempt's
+# routing was kept. A stop with DRT-1231 (a pin without an access point) is mended the same way, on the nets of the
+# pins it names. The names are read from the session's log, since the errors carry only the message ID. At most three
+# stops are mended in one call.
+#
+# Cycles. In the eighth try the retry reached 172 violations at its 18th iteration and stayed there, with the same wire
+# length, through its 40th: the router kept reworking the same spots in the tag unit's east part. In the seventh try's
+# report (450 violations), 404 lay between two nets, on 209 nets in all, and two nets had 40 each. So an attempt stops
+# after route_cycle_iterations iterations; the nets that its report names lose their wires (clock nets only where a
+# violation names no other net), a global route gives them new guides, and the next attempt starts from there. After
+# route_cycles such cycles the last attempt runs the router's full schedule. Each attempt's count goes to the round's
+# summary.
+set route_cycle_iterations 20
+set route_cycles 3
+
+# the nets of a detailed-route report's violations, clock nets only where nothing else is named, and the count of
+# violations; a report that names a net the database lacks stops the session
+proc violation_nets {block report clock_nets} {
+    if {![file exists $report]} {
+        error "detailed routing wrote no report $report"
+    }
+    set nets [dict create]
+    set count 0
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr count
+            continue
+        }
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        set named {}
+        foreach source [regexp -all -inline {\S+} $sources] {
+            if {![regexp {^net:(.+)$} $source -> name]} continue
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net eq "NULL"} {
+                error "violation report $report names net $name, which is not in the database"
+            }
+            if {[$net getSigType] ni {POWER GROUND}} {
+                lappend named $net
+            }
+        }
+        set data {}
+        foreach net $named {
+            if {![dict exists $clock_nets [$net getName]]} {
+                lappend data $net
+            }
+        }
+        foreach net [expr {[llength $data] ? $data : $named}] {
+            dict set nets [$net getName] $net
+        }
+    }
+    close $channel
+    return [list $count [dict values $nets]]
+}
+
+# the nets that a stop of the router names in the session's log: DRT-0206 by net, DRT-1231 by pin
+proc stopped_nets {block message} {
+    if {[catch {file readlink /proc/self/fd/1} log]} {
+        error "$message, and the session's log, which names its nets, could not be found"
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    set nets [dict create]
+    if {[string match *DRT-0206* $message]} {
+        set names [concat [regexp -all -inline {checkConnectivity break, net (\S+)} $text] \
+            [regexp -all -inline -line {^Error: (\S+) \d+ pin not visited} $text]]
+        foreach {line name} $names {
+            set net [$block findNet $name]
+            if {$net ne "NULL"} {
+                dict set nets $name $net
+            }
+        }
+    } else {
+        foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $text] {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} continue
+            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            dict set nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+    }
+    return [dict values $nets]
+}
+
+proc clear_wires {nets} {
+    set cleared 0
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    return $cleared
+}
+
+proc route_in_cycles {block drc_report summary} {
+    global route_cycle_iterations route_cycles
+    set clock_nets [clock_network $block]
+    set cycles 0
+    set stops 0
+    while {1} {
+        set last [expr {$cycles >= $route_cycles}]
+        set limit [expr {$last ? {} : [list -droute_end_iter $route_cycle_iterations]}]
+        if {[catch {detailed_route -output_drc $drc_report -verbose 1 {*}$limit} message]} {
+            if {[incr stops] > 3 || (![string match *DRT-0206* $message] && ![string match *DRT-1231* $message])} {
+                error $message
+            }
+            set nets [stopped_nets $block $message]
+            set cleared [clear_wires $nets]
+            if {!$cleared} {
+                error "$message, and no wire of the nets it names could be cleared"
+            }
+            set line "routing stopped ([string range $message 0 60]), stop $stops: $cleared nets lost their wires\
+                ([join [lmap net $nets {$net getName}] {, }])"
+            puts $line
+            puts $summary $line
+            flush $summary
+            global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_congestion
+            continue
+        }
+        lassign [violation_nets $block $drc_report $clock_nets] count nets
+        puts $summary "routing: [expr {$last ? {full schedule} : "$route_cycle_iterations iterations"}], $count\
+            violations on [llength $nets] nets"
+        flush $summary
+        if {!$count || $last || ![llength $nets]} {
+            return $count
+        }
+        incr cycles
+        set cleared [clear_wires $nets]
+        puts "routing cycle $cycles: $cleared nets of $count violations lost their wires"
+        global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_congestion
+    }
+}
