@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] eco_settings.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
+source [file join [file dirname [info script]] eco_route_cycles.tcl]
 
 # patch round on the fix round's routed database, at ss
 # Sign-off on a0-route-7 after the fix round left three classes, each read from its report:
@@ -345,7 +346,8 @@ puts $summary "[llength $placed] cells placed"
 # Routing with every other wire held as a special wire (flow/held_wires.tcl) did not converge: 119 spacing and short
 # violations against held wires were left after 64 iterations with guides laid before the hold (second try), and 441
 # after 13 with guides laid around the held wires (third try). The detailed router therefore works as in the ECO and
-# fix rounds, free to move the wires of untouched nets.
+# fix rounds, free to move the wires of untouched nets, and in cycles as the fix round's hold session routes
+# (flow/eco_route_cycles.tcl).
 global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_congestion \
     -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing -spef_file $reports/estimated.ss.spef
@@ -354,7 +356,7 @@ read_spef $reports/estimated.ss.spef
 puts $summary [slack_line placed]
 report_check_types -max_slew -violators > $reports/slew_placed.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/setup_placed.rpt
-eco_route $block $reports/drc.rpt
+route_in_cycles $block $reports/drc.rpt $summary
 
 close $summary
 # The antenna rounds run in a session of their own (flow/eco_patch_antennas.tcl): in this one, after its cells were

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] eco_settings.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
+source [file join [file dirname [info script]] eco_route_cycles.tcl]
 
 # patch round, last session: antennas, fill and the placement check on the routed patch (flow/eco_patch.tcl)
 # Nets that detailed routing lengthened past the antenna ratio get a diode beside each pin over it and are routed
@@ -46,7 +47,7 @@ for {set round 0} {$round < 3 && [check_antennas -report_file $reports/antennas_
     eco_place_and_rewire $block $masters $before
     global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_congestion \
         -congestion_report_file $reports/congestion_antennas.rpt
-    eco_route $block $reports/drc.rpt
+    route_in_cycles $block $reports/drc.rpt $summary
 }
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_antennas -report_file $reports/antennas.rpt
