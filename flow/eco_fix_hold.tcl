@@ -36,11 +36,13 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts $summary [slack_line repaired]
 flush $summary
 eco_place_and_rewire $block $masters $before
-# The nets without wires are those of either session; the whole route gives each of them guides to all its pins.
-global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_congestion
-
-# Routing in cycles, with the stops of DRT-0206 and DRT-1231 mended (flow/eco_route_cycles.tcl).
+# The nets without wires are those of either session; the whole route gives each of them guides to all its pins. It
+# runs without the layer adjustments, and the nets near its congestion lose their wires and are routed again with the
+# round's nets (flow/eco_route_cycles.tcl, route_with_room).
 source [file join [file dirname [info script]] eco_route_cycles.tcl]
+route_with_room $block $reports $summary
+
+# Routing in cycles, with the stops of DRT-0206 and DRT-1231 mended.
 route_in_cycles $block $reports/drc.rpt $summary
 # Clock nets that the first session listed over the upper-layer slew target are routed again on the upper layers
 # alone, ahead of the antenna rounds (flow/eco_lib.tcl).
