@@ -63,12 +63,22 @@ proc violation_nets {block report clock_nets} {
     return [list $count [dict values $nets]]
 }
 
-# the nets that a stop of the router names in the session's log: DRT-0206 by net, DRT-1231 by pin
-proc stopped_nets {block message} {
+# the size of the session's log, where it is a file, so that a stop is read from what the last attempt wrote
+proc log_offset {} {
+    if {[catch {file size [file readlink /proc/self/fd/1]} size]} {
+        return 0
+    }
+    return $size
+}
+
+# the nets that a stop of the router names in the session's log from the offset on: DRT-0206 by net, DRT-1231 by pin
+# (in a0-make-3's second try the whole log was read, so that a second stop cleared again the two nets of the first)
+proc stopped_nets {block message offset} {
     if {[catch {file readlink /proc/self/fd/1} log]} {
         error "$message, and the session's log, which names its nets, could not be found"
     }
     set channel [open $log]
+    seek $channel $offset
     set text [read $channel]
     close $channel
     set nets [dict create]
@@ -113,11 +123,13 @@ proc route_in_cycles {block drc_report summary} {
     while {1} {
         set last [expr {$cycles >= $route_cycles}]
         set limit [expr {$last ? {} : [list -droute_end_iter $route_cycle_iterations]}]
+        flush stdout
+        set offset [log_offset]
         if {[catch {detailed_route -output_drc $drc_report -verbose 1 {*}$limit} message]} {
             if {[incr stops] > 3 || (![string match *DRT-0206* $message] && ![string match *DRT-1231* $message])} {
                 error $message
             }
-            set nets [stopped_nets $block $message]
+            set nets [stopped_nets $block $message $offset]
             set cleared [clear_wires $nets]
             if {!$cleared} {
                 error "$message, and no wire of the nets it names could be cleared"
