@@ -52,7 +52,7 @@ Figures (reports/eco_fix/slack.txt and the session's log):
 
 Each stop cleared again the two nets of the first, since the retry read the names from the whole log; it now reads only what the stopped attempt wrote (9958eb6). No cell within 8 um of the two nets' unvisited pins (``u_tags/_25827_`` Y and ``output24507`` A) was placed, moved or resized by the fix round; in the log, the router's unvisited objects are the whole branch from each pin, ending in a met2 segment with no via at its far end, so the break lies where that branch met the rest of the net. The cause was not found.
 
-A scratch run beside it (folder tmp/rip/dr1, 6 threads) made the same hold session and rip-up, took the wires off the two nets before routing, and ran one detailed route on the router's full schedule: 43,393, 20,685, 18,344, 15,517 and 14,349 violations after its first five iterations (0 to 4), with no stop. It was killed at 03:10 UTC by mistake together with the make run, whose session script it shares by name, and started again at 8 threads.
+A scratch run beside it (folder tmp/rip/dr1, 6 threads) made the same hold session and rip-up, took the wires off the two nets before routing, and ran one detailed route on the router's full schedule: 43,393, 20,685, 18,344, 15,517 and 14,349 violations after its first five iterations (0 to 4), with no stop. It was killed at 03:10 UTC by mistake together with the make run, whose session script it shares by name, and started again at 8 threads. Started again at 03:11 UTC, it gave the same counts to its fifth iteration (14,349 at 04:13 UTC), again with no stop, and was stopped there for the session's end; how far the full schedule gets was not seen.
 
 What this run shows:
 
