@@ -52,3 +52,8 @@ b0-budgets-7 (sign-off 1.6d, 2026-12-25, morning session)
 ---------------------------------------------------------
 
 Asked again, sign-off still at 1.6d: the same command on the same placed database (``-j 1``, 159 s for the timing checks, its own --out). SIGNOFF PARTIAL, 5 passed; input_delay/func and output_delay/func hold at 3 corners under A0's functional constraints, read from the run's report. The row stays.
+
+b0-budgets-8 (sign-off 1.6d, 2026-12-25, afternoon session)
+-----------------------------------------------------------
+
+Asked again, sign-off still at 1.6d: the same command on the same placed database (``-j 1``, 166 s for the timing checks, its own --out). SIGNOFF PARTIAL, 5 passed; input_delay/func and output_delay/func hold at 3 corners under A0's functional constraints and unmatched passes (0 tighter limits bind nothing), read from the run's report. The row stays.
