@@ -13,8 +13,8 @@
 # Cycles. In the eighth try the retry reached 172 violations at its 18th iteration and stayed there, with the same wire
 # length, through its 40th: the router kept reworking the same spots in the tag unit's east part. In the seventh try's
 # report (450 violations), 404 lay between two nets, on 209 nets in all, and two nets had 40 each. So an attempt stops
-# after its iteration route_cycle_iterations; the nets that its report names lose their wires (clock nets only where a
-# violation names no other net), a global route gives them new guides, and the next attempt starts from there, for up
+# after its iteration route_cycle_iterations; nets that its report names lose their wires (which ones is set out
+# below), a global route gives them new guides, and the next attempt starts from there, for up
 # to route_cycles cycles. No attempt runs the router's full schedule: in a0-make-4 the fix round's routing reached one
 # violation (a met1 short between u_tags/_12228_ and u_tags/net22000) at its 13th iteration, after which each of the
 # router's "stubborn tiles" iterations took 3 to 5 minutes, and the 53rd over 11, without a change; in scratch run d2
@@ -23,14 +23,20 @@
 # to the summary.
 set route_cycle_iterations 15
 set route_cycles 3
-# Room in a cycle. In a0-make-4's third try each of three cycles routed the two nets of that short again on new
-# guides, and the router left the same short between them at the same place (2,584.90, 892.94 um) each time, while in
-# scratch run d2 the same two nets, among other wires, routed clean. So in each cycle the nets of every cell within
-# route_cycle_radius um of a violation lose their wires too (clock nets aside), for the router to lay the spot anew.
-set route_cycle_radius 10.0
+# Which nets lose their wires in a cycle. In a0-make-4's third try each of three cycles routed both nets of that short
+# again on new guides, and the router left the same short between them at the same place (2,584.90, 892.94 um) each
+# time; taking off as well the nets of every cell within 10 um of a violation (91 nets, then 267) ended both cycles at 8
+# violations, the short among them. Of the short's two nets, u_tags/_12228_ has 2 pins, and u_tags/net22000 has 7 over
+# about 100 by 80 um of the tag unit's congested east part. In scratch runs on the database of the first attempt, a
+# global route of both nets (b1, with met1's capacity cut by 90 percent at the spot; b2, with the nand2_1 u_tags/_35763_
+# moved four sites east) detoured the second over about 280 by 270 um, and routing then began from 177 and 194
+# violations; a global route of the first alone gave it guides up to met4 and down onto its pin from the north, away
+# from the second's met1 run over the pin row (b3). So of the signal nets that a violation names, only those with the
+# fewest pins lose their wires, and the others stay as the obstacles that they are.
 
-# the nets of a detailed-route report's violations, clock nets only where nothing else is named, and the count of
-# violations; a report that names a net the database lacks stops the session
+# the count of a detailed-route report's violations and the nets that lose their wires for them: for each violation,
+# of the nets it names (clock nets only where it names nothing else), those with the fewest pins; a report that names
+# a net the database lacks stops the session
 proc violation_nets {block report clock_nets} {
     if {![file exists $report]} {
         error "detailed routing wrote no report $report"
@@ -64,56 +70,23 @@ proc violation_nets {block report clock_nets} {
                 lappend data $net
             }
         }
+        set fewest {}
+        set least -1
         foreach net [expr {[llength $data] ? $data : $named}] {
+            set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+            if {$least < 0 || $pins < $least} {
+                set fewest [list $net]
+                set least $pins
+            } elseif {$pins == $least} {
+                lappend fewest $net
+            }
+        }
+        foreach net $fewest {
             dict set nets [$net getName] $net
         }
     }
     close $channel
     return [list $count [dict values $nets]]
-}
-
-# the boxes (dbu) of a detailed-route report's violations; a violation without exactly one box stops the session
-proc violation_boxes {report} {
-    set boxes {}
-    set count 0
-    set channel [open $report]
-    while {[gets $channel line] >= 0} {
-        if {[string match "violation type:*" $line]} {
-            incr count
-        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-            lappend boxes [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
-        } elseif {[string match *bbox* $line]} {
-            close $channel
-            error "unparsed line in $report: $line"
-        }
-    }
-    close $channel
-    if {[llength $boxes] != $count} {
-        error "$report has $count violations and [llength $boxes] boxes"
-    }
-    return $boxes
-}
-
-# the signal nets, clock nets aside, of every cell whose box comes within the radius (um) of one of the boxes
-proc nets_near {block boxes radius clock_nets} {
-    set reach [dbu $radius]
-    set nets [dict create]
-    foreach inst [$block getInsts] {
-        set cell [$inst getBBox]
-        foreach box $boxes {
-            lassign $box x0 y0 x1 y1
-            if {[$cell xMax] < $x0 - $reach || [$cell xMin] > $x1 + $reach || \
-                [$cell yMax] < $y0 - $reach || [$cell yMin] > $y1 + $reach} continue
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || \
-                    [dict exists $clock_nets [$net getName]]} continue
-                dict set nets [$net getName] $net
-            }
-            break
-        }
-    }
-    return [dict values $nets]
 }
 
 # the size of the session's log, where it is a file, so that a stop is read from what the last attempt wrote
@@ -173,7 +146,7 @@ proc clear_wires {nets} {
 # a0-make-3 named with the tail of an error text of this file likely came the same way. The router seems to keep the
 # last name given after its string is gone.
 proc route_in_cycles {block drc_report summary} {
-    global route_cycle_iterations route_cycles route_cycle_radius
+    global route_cycle_iterations route_cycles
     set clock_nets [clock_network $block]
     set cycles 0
     set stops 0
@@ -200,23 +173,14 @@ proc route_in_cycles {block drc_report summary} {
             continue
         }
         lassign [violation_nets $block $drc_report $clock_nets] count nets
-        puts $summary "routing: to iteration $route_cycle_iterations, $count violations on [llength $nets] nets"
+        puts $summary "routing: to iteration $route_cycle_iterations, $count violations;\
+            [llength $nets] nets to lose their wires"
         flush $summary
         if {!$count || $cycles >= $route_cycles || ![llength $nets]} {
             return $count
         }
         incr cycles
         set line "routing cycle $cycles: the [llength $nets] nets of $count violations"
-        set named [dict create]
-        foreach net $nets {
-            dict set named [$net getName] $net
-        }
-        set near [nets_near $block [violation_boxes $drc_report] $route_cycle_radius $clock_nets]
-        foreach net $near {
-            dict set named [$net getName] $net
-        }
-        set nets [dict values $named]
-        append line " and [llength $near] nets of the cells within $route_cycle_radius um of them"
         set cleared [clear_wires $nets]
         append line ": $cleared nets lost their wires"
         puts $line
