@@ -57,6 +57,63 @@ set cleared [clear_wires [lmap name $whole_nets {
 puts $summary "before routing: $cleared of [llength $whole_nets] nets that the router broke in a0-make-3 lost their\
     wires ([join $whole_nets {, }])"
 flush $summary
+# Cells moved before routing. In a0-make-4 and a0-make-5 the routing left one met1 short between u_tags/_12228_ and
+# u_tags/net22000 at (2,584.90, 892.94 um), and cycles that took the wires off the first alone (a0-make-5) or off both
+# (a0-make-4) left it again at the same place. It lies at pin A of the nor2_1 u_tags/_36051_, a li1 pad of 0.35 by
+# 0.25 um at (2,585.40, 893.36 um), read in the DEF of scratch run s1's database after the first attempt: the met1
+# tracks beside it carry through-runs of other nets at y 893.01 (net22000, 34 um over the pin row) and 893.69, the
+# track of the pin is taken on both sides by other nets' pins and stubs, and met2 over the pin and on the next track
+# west carries two other nets, so the pin has no legal way out. The same row has 22 free sites from x 2,587.04 um
+# east, over which the wires lie far sparser, and the cell's output load, u_tags/_36054_, lies further east at
+# 2,611.42 um. So the cell moves 13 sites east into them, and its three nets lose their wires (the two inputs, from
+# the cells at 2,577.38 and 2,582.44 um, grow by 6 um, and the output shortens by as much). The move is made only
+# where the cell and the free sites are found as listed; anything else stops the session. Filler cells in the way,
+# if any, are removed; the session places filler again at its end.
+set moved_cells {u_tags/_36051_ 2584280 892160 13}
+proc move_into_free_sites {block name x y sites} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "cell $name, listed to move before routing, is not in the database"
+    }
+    if {[$inst getLocation] ne [list $x $y]} {
+        set at [join [lmap v [$inst getLocation] {um $v}] {, }]
+        error "cell $name, listed to move from ([um $x], [um $y]), lies at ($at)"
+    }
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set to [expr {$x + $sites * $site}]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set fillers {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst} continue
+        set box [$other getBBox]
+        if {[$box xMax] <= $to || [$box xMin] >= $to + $width || [$box yMax] <= $y || [$box yMin] >= $y + $height} {
+            continue
+        }
+        if {[[$other getMaster] getType] ne "CORE_SPACER"} {
+            error "cell $name cannot move $sites sites east: [$other getName] lies there"
+        }
+        lappend fillers $other
+    }
+    foreach filler $fillers {
+        odb::dbInst_destroy $filler
+    }
+    $inst setLocation $to $y
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+foreach {name x y sites} $moved_cells {
+    set nets [move_into_free_sites $block $name $x $y $sites]
+    puts $summary "before routing: $name moved $sites sites east; [clear_wires $nets] of its [llength $nets] nets lost\
+        their wires ([join [lmap net $nets {$net getName}] {, }])"
+    flush $summary
+}
 route_without_adjustments $reports $summary
 
 # Routing in cycles, with the stops of DRT-0206 and DRT-1231 mended.
