@@ -33,6 +33,10 @@ set route_cycles 3
 # violations; a global route of the first alone gave it guides up to met4 and down onto its pin from the north, away
 # from the second's met1 run over the pin row (b3). So of the signal nets that a violation names, only those with the
 # fewest pins lose their wires, and the others stay as the obstacles that they are.
+# Progress. In a0-make-5's second try the first attempt ended at 2 violations (two met1 shorts of u_tags/_11376_ and
+# u_tags/_11349_ against the rails) and its three cycles at 4, 6 and 6, the same two shorts at the same places each
+# time, at 12 to 16 minutes a cycle; every antenna round and the patch round run cycles too. So the cycles stop once
+# an attempt ends with no fewer violations than the one before it.
 
 # the count of a detailed-route report's violations and the nets that lose their wires for them: for each violation,
 # of the nets it names (clock nets only where it names nothing else), those with the fewest pins; a report that names
@@ -150,6 +154,7 @@ proc route_in_cycles {block drc_report summary} {
     set clock_nets [clock_network $block]
     set cycles 0
     set stops 0
+    set last 0
     while {1} {
         flush stdout
         set offset [log_offset]
@@ -179,6 +184,12 @@ proc route_in_cycles {block drc_report summary} {
         if {!$count || $cycles >= $route_cycles || ![llength $nets]} {
             return $count
         }
+        if {$cycles && $count >= $last} {
+            puts $summary "routing: no fewer violations than the attempt before ($last), so the cycles stop"
+            flush $summary
+            return $count
+        }
+        set last $count
         incr cycles
         set line "routing cycle $cycles: the [llength $nets] nets of $count violations"
         set cleared [clear_wires $nets]
