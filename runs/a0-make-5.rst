@@ -33,7 +33,17 @@ A DEF written from s1's database (tmp/rip/p1) gives every wire near pin A of the
 
 So the pin has no legal way out: ``u_tags/_12228_`` reaches it by a met1 jog across the run of ``u_tags/net22000``, which is the short. The same row is free from x 2,587.04 to 2,597.16 um (22 sites), and the wires over it are far sparser; the cell's output load, the nand4_1 ``u_tags/_36054_``, lies east at (2,611.42, 889.44) um, and its two input drivers at x 2,577.38 and 2,582.44 um.
 
-Second try: the nor2_1 moved into the free sites (flow d49d079, from 12:12 UTC)
-------------------------------------------------------------------------------
+Second try: the nor2_1 moved into the free sites (flow d49d079, 12:12 to 13:19 UTC)
+---------------------------------------------------------------------------------
 
 The fix round's hold session moves ``u_tags/_36051_`` 13 sites east (to x 2,590.26 um) before its global route, and its three nets (``u_tags/_12228_``, ``u_tags/_12231_``, ``u_tags/_12232_``) lose their wires. The move is made only where the cell and the sites are found as listed; a scratch session on s1's database (tmp/rip/t9) saw it stop on a wrong start place, on a move onto ``u_tags/_35763_`` (2 sites) and on a missing cell, and make the listed move, after which check_placement reported nothing.
+
+- The global route without adjustments had 42 congested gcells (36 before the move).
+- The first attempt went 1,805, 468, 467, 204, 135, 103, 76, 76, 14, 14, 3, 3 and then 2 from iteration 12 to 15. The short at pin A of ``u_tags/_36051_`` was gone; the two left were met1 shorts against the rails a few um away: ``u_tags/_11376_`` (from the nor2_2 ``u_tags/_35195_`` at (2,584.74, 889.44) um to the buf_2 ``u_tags/place16472`` two rows up) across VSS at (2,584.67, 891.92) um, and ``u_tags/_11349_`` (from the nand2_1 ``u_tags/_35168_`` at (2,587.96, 889.44) um to the o21ai_0 ``u_tags/_35169_`` a row down) across VDD at (2,588.58, 889.20) um. Each is a met1 jog from one row to the next over the rail between them.
+- Cycles 1 to 3 took the wires off those two nets each time and ended at 4, 6 and 6 violations, the same two shorts at the same places, listed two and three times over; cycle 1 went 13, 29, 26, 26 and then 4 from its fifth iteration. The cycles took 12 to 16 minutes each.
+- The run was stopped by hand at 13:19 UTC, ahead of the antenna rounds, since each of them would have run three more cycles on the same two shorts, and so would the patch round.
+
+Third try: cycles stop without progress (flow 025c666, from 13:20 UTC)
+----------------------------------------------------------------------
+
+Routing in cycles stops once an attempt ends with no fewer violations than the one before it. Nothing before the routing changed, so the first attempt is expected to end as the second try's did.
