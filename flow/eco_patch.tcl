@@ -348,6 +348,15 @@ puts $summary "[llength $placed] cells placed"
 # after 13 with guides laid around the held wires (third try). The detailed router therefore works as in the ECO and
 # fix rounds, free to move the wires of untouched nets, and in cycles as the fix round's hold session routes
 # (flow/eco_route_cycles.tcl), after a global route without layer adjustments as there (route_without_adjustments).
+# Room at the fix round's last violations (flow/eco_room.tcl): every signal net with a wire within room_reach um of
+# one of them loses its wires, to be routed with the round's nets.
+source [file join [file dirname [info script]] eco_room.tcl]
+set room_reach 1.0
+set boxes [report_boxes $build/reports/eco_fix/drc.rpt]
+set room [nets_over $block $boxes $room_reach [clock_network $block]]
+puts $summary "room: [llength $boxes] violations left by the fix round; [clear_wires $room] of the [llength $room] nets\
+    with a wire within $room_reach um of one lost their wires"
+flush $summary
 route_without_adjustments $reports $summary
 estimate_parasitics -global_routing -spef_file $reports/estimated.ss.spef
 read_spef $reports/start.ss.spef
