@@ -47,3 +47,16 @@ Third try: cycles stop without progress (flow 025c666, from 13:20 UTC)
 ----------------------------------------------------------------------
 
 Routing in cycles stops once an attempt ends with no fewer violations than the one before it. Nothing before the routing changed, so the first attempt is expected to end as the second try's did.
+
+- The first attempt gave the second try's counts again, to the same two rail shorts; cycle 1 ended at 4, and the cycles stopped there.
+- Antenna round 0 found 6 antenna violations, and after repair_antennas none. The global route that allows congestion and the routing after it went 668, 121, 81, 53, 43, 42, 42, 15, 15, 14, 14, 10, 10 and 9; its cycle, on 4 nets, went 79 and then 13, and the cycles stopped.
+- Antenna round 1 found 1 pin over the ratio.
+
+Scratch runs s2 and b5 (tmp/rip/s2, tmp/rip/b5, 6 threads)
+-----------------------------------------------------------
+
+- s2 ran the second try's hold session to the end of its first attempt and wrote the database: the same counts, iteration for iteration, as the flow's at 8 threads, and the same two rail shorts.
+- In a DEF of that database, met2 around the short of ``u_tags/_11349_`` (x 2,587.27 to 2,589.57 um, y 888.2 to 890.0 um) is taken by stubs and vias of six other nets (``u_tags/_13450_``, ``u_tags/net20058``, ``u_tags/net21652``, ``u_tags/_12993_``, ``u_tags/_12441_``, ``u_tags/_13449_``), so the net's pin has no way up, and the router crosses the rail on met1. Cycles take the wires off the nets that a violation names, not off those around it.
+- b5 took the wires off every signal net with a wire within 1 um of either short (21 nets, found by walking every net's wire), made a global route without adjustments and ran detailed routing on a fresh call: 976, 246, 191, 104, 62, 38, 38 and 0 violations, clean at iteration 7.
+
+The patch round now does the same before its routing, at the violations that the fix round leaves (flow/eco_room.tcl, called from flow/eco_patch.tcl). A scratch session saw report_boxes stop on a report with an unparsed box, on a violation without a box and on a missing report, and nets_over find the same 21 nets on s2's database.
