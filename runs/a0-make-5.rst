@@ -50,13 +50,29 @@ Routing in cycles stops once an attempt ends with no fewer violations than the o
 
 - The first attempt gave the second try's counts again, to the same two rail shorts; cycle 1 ended at 4, and the cycles stopped there.
 - Antenna round 0 found 6 antenna violations, and after repair_antennas none. The global route that allows congestion and the routing after it went 668, 121, 81, 53, 43, 42, 42, 15, 15, 14, 14, 10, 10 and 9; its cycle, on 4 nets, went 79 and then 13, and the cycles stopped.
-- Antenna round 1 found 1 pin over the ratio.
+- Antenna round 1 found 1 pin over the ratio; its routing ended at 17 violations and its cycle at 21, and the cycles stopped. Round 2 found none. The round saved its database and wrote its stamp at 15:07 UTC (eco_fix_hold 6,225 s): 21 violations in its last report, all met1 shorts against the rails on four nets of the tag unit (``u_tags/_11376_``, ``u_tags/_11349_``, ``u_tags/_11925_``, ``u_tags/_11913_``), listed several times over.
 
-Scratch runs s2 and b5 (tmp/rip/s2, tmp/rip/b5, 6 threads)
------------------------------------------------------------
+The patch round on that result (flow dd6093b, 15:08 to 15:20 UTC)
+-----------------------------------------------------------------
 
-- s2 ran the second try's hold session to the end of its first attempt and wrote the database: the same counts, iteration for iteration, as the flow's at 8 threads, and the same two rail shorts.
-- In a DEF of that database, met2 around the short of ``u_tags/_11349_`` (x 2,587.27 to 2,589.57 um, y 888.2 to 890.0 um) is taken by stubs and vias of six other nets (``u_tags/_13450_``, ``u_tags/net20058``, ``u_tags/net21652``, ``u_tags/_12993_``, ``u_tags/_12441_``, ``u_tags/_13449_``), so the net's pin has no way up, and the router crosses the rail on met1. Cycles take the wires off the nets that a violation names, not off those around it.
-- b5 took the wires off every signal net with a wire within 1 um of either short (21 nets, found by walking every net's wire), made a global route without adjustments and ran detailed routing on a fresh call: 976, 246, 191, 104, 62, 38, 38 and 0 violations, clean at iteration 7.
+``make final`` went on to the patch round, with the room step below (flow/eco_room.tcl).
 
-The patch round now does the same before its routing, at the violations that the fix round leaves (flow/eco_room.tcl, called from flow/eco_patch.tcl). A scratch session saw report_boxes stop on a report with an unparsed box, on a violation without a box and on a missing report, and nets_over find the same 21 nets on s2's database.
+- Its extraction of the fix round's result at ss gave setup -1.632 ns (TNS -489.165 ns) and hold +0.166 ns, against the ss session's estimate of +0.043 ns before routing; reports/eco_patch/slew_start.rpt listed pins up to 2.72 ns of slew at ss against the round's 0.70 ns target, nearly all in the tag unit.
+- The round then built enable chains of up to 53 buffers, put buffers on 16 nets over the slew target and moved 12 registers to buffers of their own; it placed 202 cells. The room step took the wires off 52 nets within 1 um of the fix round's 21 violations, and the round's global route without adjustments left 306 congested gcells.
+- The run was stopped by hand at 15:20 UTC in that global route's detailed routing: the round mends a0-route-7's misses (setup -0.207 ns), not a start 1.6 ns short, and its result could not have been judged in this session.
+
+Why the fix round's result is slow
+----------------------------------
+
+A walk over every net's wire in the fix round's database and in the ECO round's (tmp/det, a scratch session each) gives each net's routed length against the half-perimeter of its pins. 15 nets in the fix round's result are longer than 200 um and more than three times their half-perimeter (plus 20 um), against 7 in the ECO round's. The fix round made these of nets that the ECO round had routed close to their half-perimeter:
+
+    net                                   pins  ECO round, um  fix round, um  half-perimeter, um
+    u_tags/net21227                         13          477.4        2,239.9               371.3
+    u_tags/g_lane_stage[2].row_sel[67]       9          333.3        1,989.6               228.0
+    u_tags/g_lane_stage[0].row_sel[77]       6          237.1        1,589.9               209.5
+    u_tags/g_lane_stage[1].row_sel[22]       6          385.8        1,414.7               330.7
+    u_tags/_11810_                           2          197.8          875.9               149.1
+    u_tags/net21711                          6          208.6          815.7               159.2
+    u_tags/_12232_                           2           31.0          215.3                24.1
+
+These are the nets behind the worst slews of the patch round's start (row_sel[77] at 2.66 ns at ss). Each was routed again on guides from one of the round's global routes, which allow congestion and run 30 congestion iterations without layer adjustments in a part of the tag unit where 36 to 42 gcells have no capacity left; the router's detours around them run to 1.5 to 1.9 mm. None of them is among the nets of the round's antenna reports (reports/eco_fix/antennas_0.rpt and antennas_1.rpt); which of the round's other routes laid each of them (the first, or a cycle's) was not read. ``u_tags/_12232_`` is the output net of the nor2_1 that the second try moved, whose pins then lay 24 um apart. The ECO round's own 7 long nets (``u_tags/net22030`` at 1,600.6 um for 288.1 um, among them) were left as they were.
