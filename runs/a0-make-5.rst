@@ -77,15 +77,18 @@ A walk over every net's wire in the fix round's database and in the ECO round's 
 
 These are the nets behind the worst slews of the patch round's start (row_sel[77] at 2.66 ns at ss). Each was routed again on guides from one of the round's global routes, which allow congestion and run 30 congestion iterations without layer adjustments in a part of the tag unit where 36 to 42 gcells have no capacity left; the router's detours around them run to 1.5 to 1.9 mm. None of them is among the nets of the round's antenna reports (reports/eco_fix/antennas_0.rpt and antennas_1.rpt); which of the round's other routes laid each of them (the first, or a cycle's) was not read. ``u_tags/_12232_`` is the output net of the nor2_1 that the second try moved, whose pins then lay 24 um apart. The ECO round's own 7 long nets (``u_tags/net22030`` at 1,600.6 um for 288.1 um, among them) were left as they were.
 
-Sign-off on the fix round's result (sign-off 1.6d, 15:22 to 15:45 UTC)
+Sign-off on the fix round's result (sign-off 1.6d, 15:22 to 15:51 UTC)
 ----------------------------------------------------------------------
 
 flow/final.tcl with FINAL_STAGE=eco_fix and flow/stream.sh made a final database and GDS from the fix round's saved database in a scratch folder (tmp/fixfinal2, 4 threads), and sign-off ran in full on it: ``signoff run signoff/malekula_dce.toml -j 12 -D flow=/var/cache/malekula/tmp/fixfinal2 --out build/signoff/a0-make-5-fix``. It is not what ``make final`` makes, which adds the patch round. Excerpt: runs/a0_make_5/signoff_fix_round.txt. Among its results:
 
-- slack: setup -1.632 ns at ss in mode func (616 of 19,540 endpoints, TNS -489.2 ns), from ``u_tags/g_lane_stage[3].row_sel[6]`` to a lane-stage clock gate's enable; hold passes, worst +0.045 ns at ff.
+- slack: setup -1.632 ns at ss in mode func (616 of 19,540 endpoints, TNS -489.2 ns), from ``u_tags/g_lane_stage[3].row_sel[6]`` to a lane-stage clock gate's enable; hold passes (sign-off's figure +0.041 ns; the worst path of its ff report reads +0.045 ns).
 - electrical: 75 pins over the 0.75 ns slew limit at ss (worst ``u_tags/_32030_/A``, 2.719 ns), 44 at tt and 26 at ff; 5 pins over capacitance at ss (worst ``u_tags/place21227/X``, 511.3 fF against 353.4 fF), the drivers of the detoured nets above.
 - clocks: 2 of 391 port registers 0.502 ns from their clock's mean (at most 0.5 ns), and 6 clock pins over 150 ps at tt (worst ``u_miss_link/credit_valid``, 173.35 ps).
 - routing: 4 met1 shorts against the rails on ``u_tags/_11349_``, ``u_tags/_11925_``, ``u_tags/_11376_`` and ``u_tags/_11913_`` (the fix round's last report named the same four), and 7 open signal nets the router did not report, among them ``u_tags/net21168`` and five of the register file's (``u_regs/_1042_``, ``u_regs/net15922``, ``u_regs/net28308`` from the hold buffer ``u_regs/hold28343``, the hold buffer ``hold28386``'s input net); lvs gives the same 7 opens and the 4 shorts as two shorts of VDD and VSS through them. parasitics fails on the same 7 nets.
-- design, bench, equiv, rtl, gatesim, coverage, mutants, structure, macros, grid, antenna, placement, corners, power, ir, sdc, constrained and exceptions pass.
+- record fails on setup_slack_ns (-1.6322 against the recorded -0.2067 of a0-route-7's fix round, within 0.242).
+- drc (KLayout, 1,705 s), design, bench, equiv, rtl, gatesim, coverage, mutants, structure, macros, grid, antenna, placement, corners, power, ir, sdc, constrained, exceptions and goals pass.
+
+The run ended ``SIGNOFF FAIL malekula_dce (not signed off): 23 passed; failed: routing, lvs, parasitics, slack, clocks, record; open: electrical``.
 
 So the current fix round is far from a0-route-7's (setup -0.207 ns, 30 slew pins at ss, routing clean): its global routes with congestion allowed and no layer adjustments detour nets of the tag unit by up to 1.9 mm, and its routing leaves shorts and opens in the same part. The patch round, written for a0-route-7's misses, does not start from such a result. What the next session needs is read above: the routes that laid the detoured nets, and the opens, which no report of the router named.
