@@ -132,8 +132,7 @@ for {set round 0} {$round < 3 && [check_antennas -report_file $reports/antennas_
     # The antenna repair routes the nets that it gave diodes by a global route of its own that allows no congestion,
     # and the detailed router then refused their guides (DRT-0352, input route guides congested; a0-make-4, third
     # try, with 36 congested gcells in the round's route). A global route that allows it routes them again.
-    global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_congestion \
-        -congestion_report_file $reports/congestion_antennas.rpt
+    round_global_route $reports/congestion_antennas.rpt $summary
     route_in_cycles $block $reports/drc.rpt $summary
 }
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -49,8 +49,7 @@ for {set round 0} {$round < 3 && [check_antennas -report_file $reports/antennas_
     }
     puts $summary "antenna round $round: $diode_index diodes so far, on [llength [lsort -unique $nets]] nets"
     eco_place_and_rewire $block $masters $before
-    global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_congestion \
-        -congestion_report_file $reports/congestion_antennas.rpt
+    round_global_route $reports/congestion_antennas.rpt $summary
     route_in_cycles $block $reports/drc.rpt $summary
 }
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -145,6 +145,100 @@ proc clear_wires {nets} {
     return $cleared
 }
 
+# Detours. A round's global route routes only the nets without wires, and counts the wires of every other net as usage
+# of its gcells. Where the detailed router has packed the tag unit's east part beyond the global router's capacity, that
+# route finds no room there and lays the round's nets around it: in a0-make-5 the fix round's hold session's route laid
+# u_tags/g_lane_stage[2].row_sel[67], which had lost its wires for one hold buffer on its scan-data load, over 1,990 um
+# against 333 um in the ECO round (half-perimeter 228 um), and ten more tag-unit nets at three to seven times their
+# half-perimeter (read in scratch runs det and grb on that database and the round's saved stages). Those nets drove
+# the round's setup miss of -1.632 ns and its worst slews at ss. Fewer congestion iterations did not cure it: on the
+# fix round's first session's database, 5 iterations left 75 congested gcells and u_tags/net21227's guides at 2,367 um
+# of guide length (30 iterations: 29 and 3,912), and timing-critical priority (-critical_nets_percentage 10) changed
+# nothing. A tree that connects a net's pins lies within their bounding box, so a net whose guides reach more than
+# detour_reach um beyond that box was laid around the congestion. Its guides are replaced by that box, widened by one
+# gcell on each side and set on the gcell grid, on each signal layer, beside the router's one-gcell access guides
+# below them; the detailed router then lays it within the box and resolves the crowding there, where its old wires
+# had found room. Each such net and its reach go to the summary.
+set detour_reach 20.7
+
+proc straighten_detours {block summary} {
+    global detour_reach signal_layers
+    set tech [[ord::get_db] getTech]
+    set layers {}
+    set inside 0
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING"} continue
+        if {[$layer getName] eq [lindex $signal_layers 0]} {
+            set inside 1
+        }
+        if {$inside} {
+            lappend layers $layer
+        }
+        if {[$layer getName] eq [lindex $signal_layers end]} break
+    }
+    if {[llength $layers] < 2} {
+        error "signal layers $signal_layers not found among the routing layers"
+    }
+    set bottom [[lindex $layers 0] getRoutingLevel]
+    set grid [$block getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set die [$block getDieArea]
+    set reach [dbu $detour_reach]
+    set straightened {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] ne "NULL" || [llength [$net getBTerms]]} continue
+        set guides [$net getGuides]
+        if {![llength $guides] || [llength [$net getITerms]] < 2} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend pins [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+        lassign [lrange $pins 0 3] px0 py0 px1 py1
+        foreach {x0 y0 x1 y1} $pins {
+            set px0 [expr {min($px0, $x0)}]; set py0 [expr {min($py0, $y0)}]
+            set px1 [expr {max($px1, $x1)}]; set py1 [expr {max($py1, $y1)}]
+        }
+        set far 0
+        foreach guide $guides {
+            set box [$guide getBox]
+            set far [expr {max($far, $px0 - [$box xMin], $py0 - [$box yMin], [$box xMax] - $px1, [$box yMax] - $py1)}]
+        }
+        if {$far <= $reach} continue
+        # the pins' box on the gcell grid, one gcell wider on each side, within the die
+        set i [lsearch -integer -sorted -bisect $xs $px0]
+        set gx0 [lindex $xs [expr {max($i - 1, 0)}]]
+        set i [lsearch -integer -sorted -bisect $ys $py0]
+        set gy0 [lindex $ys [expr {max($i - 1, 0)}]]
+        set i [lsearch -integer -sorted -bisect $xs $px1]
+        set gx1 [expr {$i + 2 < [llength $xs] ? [lindex $xs [expr {$i + 2}]] : [$die xMax]}]
+        set i [lsearch -integer -sorted -bisect $ys $py1]
+        set gy1 [expr {$i + 2 < [llength $ys] ? [lindex $ys [expr {$i + 2}]] : [$die yMax]}]
+        foreach guide $guides {
+            if {[[$guide getLayer] getRoutingLevel] >= $bottom} {
+                odb::dbGuide_destroy $guide
+            }
+        }
+        foreach layer $layers {
+            odb::dbGuide_create $net $layer $layer [odb::new_Rect $gx0 $gy0 $gx1 $gy1] 0
+        }
+        lappend straightened [format "%s %.1f" [$net getName] [um $far]]
+    }
+    set line "detours: [llength $straightened] nets with guides over $detour_reach um beyond their pins' box took that\
+        box as their guides[expr {[llength $straightened] ? " ([join $straightened {, }] um)" : ""}]"
+    puts $line
+    puts $summary $line
+    flush $summary
+    return [llength $straightened]
+}
+
+# a global route of the nets without wires, as every route of the round's nets runs, with their detours taken out
+proc round_global_route {report summary} {
+    global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_congestion -congestion_report_file $report
+    straighten_detours [ord::get_db_block] $summary
+}
+
 # Every global route here names its congestion report. In a0-make-4's fourth try a route without the option, after
 # one with it, wrote its report into the working folder under a name of stray bytes (64 kB, 09:30 UTC); the file of
 # a0-make-3 named with the tail of an error text of this file likely came the same way. The router seems to keep the
@@ -173,8 +267,7 @@ proc route_in_cycles {block drc_report summary} {
             puts $line
             puts $summary $line
             flush $summary
-            global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_congestion \
-                -congestion_report_file [file dirname $drc_report]/congestion_cycles.rpt
+            round_global_route [file dirname $drc_report]/congestion_cycles.rpt $summary
             continue
         }
         lassign [violation_nets $block $drc_report $clock_nets] count nets
@@ -197,8 +290,7 @@ proc route_in_cycles {block drc_report summary} {
         puts $line
         puts $summary $line
         flush $summary
-        global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_congestion \
-            -congestion_report_file [file dirname $drc_report]/congestion_cycles.rpt
+        round_global_route [file dirname $drc_report]/congestion_cycles.rpt $summary
     }
 }
 
@@ -239,8 +331,7 @@ proc route_without_adjustments {reports summary} {
         set_global_routing_layer_adjustment $layer 0
     }
     file delete $reports/congestion.rpt
-    global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_congestion \
-        -congestion_report_file $reports/congestion.rpt
+    round_global_route $reports/congestion.rpt $summary
     set line "global route without adjustments: [llength [congested_boxes $reports/congestion.rpt]] congested gcells"
     puts $line
     puts $summary $line
