@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] eco_settings.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
+source [file join [file dirname [info script]] eco_route_cycles.tcl]
 
 # fix round on the ECO round's routed database, first session: clock pins, setup, slew and hold at ss
 # Sign-off on a0-route-7 after the ECO round still missed setup by 0.760 ns, on 275 endpoints of which 264 are the
@@ -272,6 +273,8 @@ puts $summary "upper layers: [dict size $upper] clock nets over $upper_slew_targ
     ([join [lmap {name slew} $upper {format "%s %.3f" $name $slew}] {, }]), [llength $names] nets to route on them"
 
 eco_place_and_rewire $block $masters $before
+lassign [rewire_resized $block $masters] resized cleared nets
+puts $summary "resized in place: $resized cells; $cleared of their $nets nets lost their wires"
 global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_congestion
 close $summary
 save_stage eco_fix_repair

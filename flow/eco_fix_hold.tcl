@@ -39,6 +39,9 @@ eco_place_and_rewire $block $masters $before
 # The nets without wires are those of either session; the whole route gives each of them guides to all its pins. It
 # runs without the layer adjustments (flow/eco_route_cycles.tcl, route_without_adjustments).
 source [file join [file dirname [info script]] eco_route_cycles.tcl]
+lassign [rewire_resized $block $masters] resized cleared nets
+puts $summary "resized in place: $resized cells; $cleared of their $nets nets lost their wires"
+flush $summary
 # Nets whose wires the router breaks. In a0-make-3 detailed routing on this session's database stopped with DRT-0206
 # (checkConnectivity error) on these three nets in both tries, each time in an iteration that rips routed nets: all
 # three in the fourth iteration of the first try; two in the fourth of the second, and the third in the ninth of its

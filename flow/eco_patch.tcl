@@ -332,6 +332,8 @@ remove_dangling $block $summary
 
 # legal placement, new global routes and their estimate over the start's extraction
 set touched [eco_place_and_rewire $block $masters $before]
+lassign [rewire_resized $block $masters] resized cleared nets
+puts $summary "resized in place: $resized cells; $cleared of their $nets nets lost their wires"
 set placed {}
 foreach inst [$block getInsts] {
     if {![dict exists $masters [$inst getName]]} {

@@ -239,6 +239,32 @@ proc round_global_route {report summary} {
     straighten_detours [ord::get_db_block] $summary
 }
 
+# Resized cells. eco_place_and_rewire (flow/eco_lib.tcl) takes the wires off each net whose pins' cells or places
+# changed, but a cell that a repair resized where it stood keeps its name and place, so its nets kept wires laid to the
+# old master's pin shapes. Sign-off's routing check on the final database of a0-make-5's fix round found 7 open nets
+# that the router had not reported, each at a pin of a cell that the fix round's setup repair had resized in place:
+# u_tags/_24768_ nand3_1 to nand3_2, u_regs/_3614_ nor2_1 to nor2_2, u_regs/_3611_ inv_1 to inv_2, and the delay cells
+# hold28386 and u_regs/hold28343 to buf_2, among the pins that it names (masters and places read in the ECO round's
+# database, the fix round's first session's and the final one, scratch run opens). So each signal net of a cell whose
+# master changed loses its wires too, clock nets among them. flow/eco_lib.tcl stays as it is, since it keys the ECO
+# round, whose result is built. Returns the count of resized cells, of nets that lost their wires and of their nets.
+proc rewire_resized {block masters} {
+    set nets [dict create]
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+        incr resized
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return [list $resized [clear_wires [dict values $nets]] [dict size $nets]]
+}
+
 # Every global route here names its congestion report. In a0-make-4's fourth try a route without the option, after
 # one with it, wrote its report into the working folder under a name of stray bytes (64 kB, 09:30 UTC); the file of
 # a0-make-3 named with the tail of an error text of this file likely came the same way. The router seems to keep the
