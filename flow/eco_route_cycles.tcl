@@ -158,7 +158,9 @@ proc clear_wires {nets} {
 # detour_reach um beyond that box was laid around the congestion. Its guides are replaced by that box, widened by one
 # gcell on each side and set on the gcell grid, on each signal layer, beside the router's one-gcell access guides
 # below them; the detailed router then lays it within the box and resolves the crowding there, where its old wires
-# had found room. Each such net and its reach go to the summary.
+# had found room. A net whose box meets an SRAM is left as routed, since the macro blocks the lower layers inside the box
+# and a way around it is no detour (the routed A0 has hundreds of such nets, up to 310 um beyond their pins' box, read
+# in scratch run det on the ECO round's database). Each net that takes its box, and its reach, go to the summary.
 set detour_reach 20.7
 
 proc straighten_detours {block summary} {
@@ -185,7 +187,15 @@ proc straighten_detours {block summary} {
     set ys [$grid getGridY]
     set die [$block getDieArea]
     set reach [dbu $detour_reach]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
     set straightened {}
+    set around 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] ne "NULL" || [llength [$net getBTerms]]} continue
         set guides [$net getGuides]
@@ -215,6 +225,18 @@ proc straighten_detours {block summary} {
         set gx1 [expr {$i + 2 < [llength $xs] ? [lindex $xs [expr {$i + 2}]] : [$die xMax]}]
         set i [lsearch -integer -sorted -bisect $ys $py1]
         set gy1 [expr {$i + 2 < [llength $ys] ? [lindex $ys [expr {$i + 2}]] : [$die yMax]}]
+        set macro 0
+        foreach box $macros {
+            lassign $box mx0 my0 mx1 my1
+            if {$mx0 < $gx1 && $mx1 > $gx0 && $my0 < $gy1 && $my1 > $gy0} {
+                set macro 1
+                break
+            }
+        }
+        if {$macro} {
+            incr around
+            continue
+        }
         foreach guide $guides {
             if {[[$guide getLayer] getRoutingLevel] >= $bottom} {
                 odb::dbGuide_destroy $guide
@@ -226,7 +248,8 @@ proc straighten_detours {block summary} {
         lappend straightened [format "%s %.1f" [$net getName] [um $far]]
     }
     set line "detours: [llength $straightened] nets with guides over $detour_reach um beyond their pins' box took that\
-        box as their guides[expr {[llength $straightened] ? " ([join $straightened {, }] um)" : ""}]"
+        box as their guides[expr {[llength $straightened] ? " ([join $straightened {, }] um)" : ""}]; $around more whose box\
+        meets an SRAM kept theirs"
     puts $line
     puts $summary $line
     flush $summary
