@@ -39,6 +39,13 @@ eco_place_and_rewire $block $masters $before
 # The nets without wires are those of either session; the whole route gives each of them guides to all its pins. It
 # runs without the layer adjustments (flow/eco_route_cycles.tcl, route_without_adjustments).
 source [file join [file dirname [info script]] eco_route_cycles.tcl]
+# No cycles in this round: each attempt is one call of the router, and what it leaves goes to the patch round, whose
+# room step takes the wires off every net near those violations (flow/eco_patch.tcl). Cycles here did not remove what
+# the first attempt had left in any run: in a0-make-4 one short stayed through every cycle; in a0-make-5 two rail
+# shorts came back at 4, 6 and 6 violations; in a0-make-6 the first cycle began at 364 violations against the attempt's
+# 14 and stood at 92 after five iterations, while each cycle cost 12 minutes to over an hour. In scratch run b5 the
+# room step took a fix-round result from 976 violations to none in seven iterations.
+set route_cycles 0
 lassign [rewire_resized $block $masters] resized cleared nets
 puts $summary "resized in place: $resized cells; $cleared of their $nets nets lost their wires"
 flush $summary

@@ -155,12 +155,20 @@ proc clear_wires {nets} {
 # fix round's first session's database, 5 iterations left 75 congested gcells and u_tags/net21227's guides at 2,367 um
 # of guide length (30 iterations: 29 and 3,912), and timing-critical priority (-critical_nets_percentage 10) changed
 # nothing. A tree that connects a net's pins lies within their bounding box, so a net whose guides reach more than
-# detour_reach um beyond that box was laid around the congestion. Its guides are replaced by that box, widened by one
-# gcell on each side and set on the gcell grid, on each signal layer, beside the router's one-gcell access guides
-# below them; the detailed router then lays it within the box and resolves the crowding there, where its old wires
-# had found room. A net whose box meets an SRAM is left as routed, since the macro blocks the lower layers inside the box
-# and a way around it is no detour (the routed A0 has hundreds of such nets, up to 310 um beyond their pins' box, read
-# in scratch run det on the ECO round's database). Each net that takes its box, and its reach, go to the summary.
+# detour_reach um beyond that box was laid around the congestion. Its guides on the signal layers are replaced by a
+# spine within the box, on each signal layer: a trunk along the box's longer side at the pins' median, and a branch
+# from each pin to the trunk, each three gcells wide and set on the gcell grid; the router's one-gcell access guides
+# below them stay. The detailed router then lays the net close to its half-perimeter and resolves the crowding there,
+# where its old wires had found room. In a0-make-6 the whole box served as the guides instead, and the router's
+# guides-tiles iterations, which work round the guides of the nets in violation, took 25 and 29 minutes at the end of
+# the first attempt and over an hour in the first cycle, at about one thread. With the spine (scratch run sp1, the
+# same session to the end of its first attempt) every iteration was an ordinary one of 0.3 to 5 minutes, the attempt
+# ended at 82 violations in 44 minutes, the detoured nets came out within 1.7 times their ECO-round length
+# (u_tags/net21227 799 um, against 477 in the ECO round and 2,240 in a0-make-5), and setup on its extraction at ss, with
+# those violations left, read -0.385 ns, against -1.632 ns after a0-make-5's fix round. A net whose box meets an SRAM is left as routed, since the
+# macro blocks the lower layers inside the box and a way around it is no detour (the routed A0 has hundreds of such
+# nets, up to 310 um beyond their pins' box, read in scratch run det on the ECO round's database). Each net that takes
+# a spine, and its reach, go to the summary.
 set detour_reach 20.7
 
 proc straighten_detours {block summary} {
@@ -242,13 +250,48 @@ proc straighten_detours {block summary} {
                 odb::dbGuide_destroy $guide
             }
         }
-        foreach layer $layers {
-            odb::dbGuide_create $net $layer $layer [odb::new_Rect $gx0 $gy0 $gx1 $gy1] 0
+        # spine: a trunk along the longer side of the pins' box at the pins' median, and a branch from each pin to it,
+        # each three gcells wide, on every signal layer
+        set gw [expr {[lindex $xs 1] - [lindex $xs 0]}]
+        set centres {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        set boxes {}
+        if {$px1 - $px0 >= $py1 - $py0} {
+            set ty [lindex [lsort -integer [lmap c $centres {lindex $c 1}]] [expr {[llength $centres] / 2}]]
+            lappend boxes [list [expr {$px0 - $gw}] [expr {$ty - $gw}] [expr {$px1 + $gw}] [expr {$ty + $gw}]]
+            foreach c $centres {
+                lassign $c cx cy
+                lappend boxes [list [expr {$cx - $gw}] [expr {min($cy, $ty) - $gw}] [expr {$cx + $gw}] [expr {max($cy, $ty) + $gw}]]
+            }
+        } else {
+            set tx [lindex [lsort -integer [lmap c $centres {lindex $c 0}]] [expr {[llength $centres] / 2}]]
+            lappend boxes [list [expr {$tx - $gw}] [expr {$py0 - $gw}] [expr {$tx + $gw}] [expr {$py1 + $gw}]]
+            foreach c $centres {
+                lassign $c cx cy
+                lappend boxes [list [expr {min($cx, $tx) - $gw}] [expr {$cy - $gw}] [expr {max($cx, $tx) + $gw}] [expr {$cy + $gw}]]
+            }
+        }
+        foreach box $boxes {
+            lassign $box bx0 by0 bx1 by1
+            set i [lsearch -integer -sorted -bisect $xs $bx0]
+            set bx0 [lindex $xs [expr {max($i, 0)}]]
+            set i [lsearch -integer -sorted -bisect $ys $by0]
+            set by0 [lindex $ys [expr {max($i, 0)}]]
+            set i [lsearch -integer -sorted -bisect $xs $bx1]
+            set bx1 [expr {$i + 1 < [llength $xs] ? [lindex $xs [expr {$i + 1}]] : [$die xMax]}]
+            set i [lsearch -integer -sorted -bisect $ys $by1]
+            set by1 [expr {$i + 1 < [llength $ys] ? [lindex $ys [expr {$i + 1}]] : [$die yMax]}]
+            foreach layer $layers {
+                odb::dbGuide_create $net $layer $layer [odb::new_Rect $bx0 $by0 $bx1 $by1] 0
+            }
         }
         lappend straightened [format "%s %.1f" [$net getName] [um $far]]
     }
-    set line "detours: [llength $straightened] nets with guides over $detour_reach um beyond their pins' box took that\
-        box as their guides[expr {[llength $straightened] ? " ([join $straightened {, }] um)" : ""}]; $around more whose box\
+    set line "detours: [llength $straightened] nets with guides over $detour_reach um beyond their pins' box took a\
+        spine as their guides[expr {[llength $straightened] ? " ([join $straightened {, }] um)" : ""}]; $around more whose box\
         meets an SRAM kept theirs"
     puts $line
     puts $summary $line
