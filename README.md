@@ -60,7 +60,7 @@ The project needs the sign-off command `signoff` (version 1.6), OpenROAD, OpenRO
 
 ## Status
 
-`make signoff` builds A0 to GDS (stages cts, hold, global_route, detail_route, eco, eco_fix, eco_patch, final), makes B0 from A0's final database (`make b0`, with its instance count printed), and runs sign-off on both configurations with the own checks: scan-flush, reset-x, check-clocks and check-outline with their bad cases on A0, check-clocks and check-outline on B0, check-b0-budgets and compare-clocks with their bad cases. No run of it as a whole from a clean checkout has been made: in run a0-route-7 synthesis to hold took about 14 minutes, global routing about 35, detailed routing about two hours, the ECO round 3.6 hours, the fix round 2.2 hours and the patch round about 1.9 hours at 8 threads, nearly all of the last three in routing and antenna rounds. The figures above come from the same scripts, run stage by stage by hand with the makefiles' commands (records in runs/a0-route-7.rst, runs/b0-route-7.rst and runs/b0-route-8.rst). The whole would take about 12 hours at 8 threads, more than one working session, so it finishes only where the build folder survives between sessions. Run a0-make-1 rebuilt A0 by `make final` from an empty build folder on a new machine: through the ECO round's first session, as far as it ran in one session, every figure equalled a0-route-7's (runs/a0-make-1.rst). Run a0-make-2, `make final` on that build folder with the ECO round's new mending of clock nets over the slew limit, stopped in the ECO hold session's first antenna round with DRT-0352 (guides congested) after the new upper-layer route; the flow was changed for it. A third try ran the whole ECO round, with no DRT-0352 and 0 violations and 0 antenna violations at its end. The fix round then stopped in its setup repair with GRT-0703 in the incremental global route, and works without it since. Its seventh try ran the fix round to the end, with its own hold session (flow/eco_fix_hold.tcl) and a retry of the routing on DRT-0206, but its routing ended at 450 violations in the tag unit's east part, where the round's useful skew placed 204 clock delay cells, and its routed result reads setup -1.208 ns at ss (TNS -227.973) against the +0.045 ns that the round estimated, from detours of untouched A0 nets in that region. The useful skew, judged at the session's global route, gave the same repaired setup without it (+0.043 against +0.045 ns) for 78 changed nets instead of 647 and a third of the overflow, so the fix round no longer applies it. The eighth try, without it, placed 86 hold buffers instead of 204, and its routing stood at 172 violations from its 25th to its 40th iteration, when the session ended. No sign-off was made of either try (runs/a0-make-2.rst). Run a0-make-3 ran the fix round twice more. Routing in 20-iteration cycles, each taking the wires off the nets of the last attempt's violations, stayed at 172 and then 178 violations, since those nets got the same guides through gcells with no track left. A global route without layer adjustments, with the 4,296 nets near its congestion routed again, left 11 congested gcells instead of 50, but the router then started from 44,266 violations, fell slowly, and lost its progress at each DRT-0206 stop on the same nets. It was stopped by hand at 39,183 (runs/a0-make-3.rst). Run a0-make-4 dropped that rip-up: with three nets that the router broke cleared first, the routing went from 1,731 violations to one met1 short between two nets that the fix round did not change (`u_tags/_12228_`, `u_tags/net22000`) in 13 iterations, but neither cycles on those two nets nor on every net within 10 um of the violations removed it, and the run was stopped by hand (runs/a0-make-4.rst). Run a0-make-5 moved a nor2_1 out of that boxed-in pin row, cut a cycle's rip-up to the nets with the fewest pins, and stops cycles without progress: the fix round ended (stamp written), with 4 met1 shorts against the rails in the same part of the tag unit. Sign-off on a final database made from its result without the patch round (scratch folder, FINAL_STAGE=eco_fix) gave setup -1.632 ns at ss on 616 endpoints, 75 pins over the slew limit at ss, 4 shorts and 7 open nets, and SIGNOFF FAIL; hold passes (+0.041 ns). The cause read so far: the round's global routes, with congestion allowed and no layer adjustments, laid nets of the tag unit at up to 6.7 times their ECO-round length (1.5 to 1.9 mm). The patch round, now with a step that routes again every net within 1 um of the fix round's last violations (clean in seven iterations in a scratch run), was started on that result and stopped, since it mends a0-route-7's misses, not a start 1.6 ns short (runs/a0-make-5.rst). The fix round's stamp stands, so the next `make final` starts at the patch round. Run a0-make-6 read the causes: the detoured nets were nets that the round's own repairs had changed (a hold buffer on one scan-data load of a row-select net, the setup repair's edits), which lost their wires and were laid again by a global route that finds no room in the tag unit's east part; and each of the 7 opens lay at a cell resized in place, whose nets kept wires laid to the old pin shapes. The fix and patch rounds now give a net whose guides reach more than 20.7 um beyond its pins' box a spine within that box as its guides, take the wires off the nets of cells resized in place, and the fix round runs no routing cycles. Sign-off on a final database made from that fix round's result without the patch round (scratch folder, as before) gave setup -0.374 ns at ss on 100 endpoints, 23 pins over the slew limit at ss, 0 over capacitance, hold +0.044 ns at ff, no open net, and 31 shorts that the round's last routing left in the tag unit's east part, SIGNOFF FAIL; the patch round has not yet run on it (runs/a0-make-6.rst).
+`make signoff` builds A0 to GDS (stages cts, hold, global_route, detail_route, eco, eco_fix, eco_patch, final), makes B0 from A0's final database (`make b0`, with its instance count printed), and runs sign-off on both configurations with the own checks: scan-flush, reset-x, check-clocks and check-outline with their bad cases on A0, check-clocks and check-outline on B0, check-b0-budgets and compare-clocks with their bad cases. No run of it as a whole from a clean checkout has been made: in run a0-route-7 synthesis to hold took about 14 minutes, global routing about 35, detailed routing about two hours, the ECO round 3.6 hours, the fix round 2.2 hours and the patch round about 1.9 hours at 8 threads, nearly all of the last three in routing and antenna rounds. The figures above come from the same scripts, run stage by stage by hand with the makefiles' commands (records in runs/a0-route-7.rst, runs/b0-route-7.rst and runs/b0-route-8.rst). The whole would take about 12 hours at 8 threads, more than one working session, so it finishes only where the build folder survives between sessions. Run a0-make-1 rebuilt A0 by `make final` from an empty build folder on a new machine: through the ECO round's first session, as far as it ran in one session, every figure equalled a0-route-7's (runs/a0-make-1.rst). Run a0-make-2, `make final` on that build folder with the ECO round's new mending of clock nets over the slew limit, stopped in the ECO hold session's first antenna round with DRT-0352 (guides congested) after the new upper-layer route; the flow was changed for it. A third try ran the whole ECO round, with no DRT-0352 and 0 violations and 0 antenna violations at its end. The fix round then stopped in its setup repair with GRT-0703 in the incremental global route, and works without it since. Its seventh try ran the fix round to the end, with its own hold session (flow/eco_fix_hold.tcl) and a retry of the routing on DRT-0206, but its routing ended at 450 violations in the tag unit's east part, where the round's useful skew placed 204 clock delay cells, and its routed result reads setup -1.208 ns at ss (TNS -227.973) against the +0.045 ns that the round estimated, from detours of untouched A0 nets in that region. The useful skew, judged at the session's global route, gave the same repaired setup without it (+0.043 against +0.045 ns) for 78 changed nets instead of 647 and a third of the overflow, so the fix round no longer applies it. The eighth try, without it, placed 86 hold buffers instead of 204, and its routing stood at 172 violations from its 25th to its 40th iteration, when the session ended. No sign-off was made of either try (runs/a0-make-2.rst). Run a0-make-3 ran the fix round twice more. Routing in 20-iteration cycles, each taking the wires off the nets of the last attempt's violations, stayed at 172 and then 178 violations, since those nets got the same guides through gcells with no track left. A global route without layer adjustments, with the 4,296 nets near its congestion routed again, left 11 congested gcells instead of 50, but the router then started from 44,266 violations, fell slowly, and lost its progress at each DRT-0206 stop on the same nets. It was stopped by hand at 39,183 (runs/a0-make-3.rst). Run a0-make-4 dropped that rip-up: with three nets that the router broke cleared first, the routing went from 1,731 violations to one met1 short between two nets that the fix round did not change (`u_tags/_12228_`, `u_tags/net22000`) in 13 iterations, but neither cycles on those two nets nor on every net within 10 um of the violations removed it, and the run was stopped by hand (runs/a0-make-4.rst). Run a0-make-5 moved a nor2_1 out of that boxed-in pin row, cut a cycle's rip-up to the nets with the fewest pins, and stops cycles without progress: the fix round ended (stamp written), with 4 met1 shorts against the rails in the same part of the tag unit. Sign-off on a final database made from its result without the patch round (scratch folder, FINAL_STAGE=eco_fix) gave setup -1.632 ns at ss on 616 endpoints, 75 pins over the slew limit at ss, 4 shorts and 7 open nets, and SIGNOFF FAIL; hold passes (+0.041 ns). The cause read so far: the round's global routes, with congestion allowed and no layer adjustments, laid nets of the tag unit at up to 6.7 times their ECO-round length (1.5 to 1.9 mm). The patch round, now with a step that routes again every net within 1 um of the fix round's last violations (clean in seven iterations in a scratch run), was started on that result and stopped, since it mends a0-route-7's misses, not a start 1.6 ns short (runs/a0-make-5.rst). The fix round's stamp stands, so the next `make final` starts at the patch round. Run a0-make-6 read the causes: the detoured nets were nets that the round's own repairs had changed (a hold buffer on one scan-data load of a row-select net, the setup repair's edits), which lost their wires and were laid again by a global route that finds no room in the tag unit's east part; and each of the 7 opens lay at a cell resized in place, whose nets kept wires laid to the old pin shapes. The fix and patch rounds now give a net whose guides reach more than 20.7 um beyond its pins' box a spine within that box as its guides, take the wires off the nets of cells resized in place, and the fix round runs no routing cycles. Sign-off on a final database made from that fix round's result without the patch round (scratch folder, as before) gave setup -0.374 ns at ss on 100 endpoints, 23 pins over the slew limit at ss, 0 over capacitance, hold +0.040 ns at ff, no open net, and 31 shorts that the round's last routing left in the tag unit's east part, SIGNOFF FAIL; the patch round has not yet run on it (runs/a0-make-6.rst).
 
 `make handoff` built every view of both revisions from the final databases of a0-route-7 after its fix round and of b0-route-7 (GDS, LEF abstract, Liberty models at ss, tt and ff, netlists, SPEF of each corner, SDC of each mode, pin order), and make handoff-model-bad saw the models' guard stop on a SPEF without one net.
 
