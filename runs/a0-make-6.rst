@@ -77,7 +77,7 @@ straighten_detours now lays the spine, and the fix round runs no cycles: what an
 
 - The first session and the hold session's repair gave the first try's figures. The hold session's global route laid spines for the same 26 nets, and its first attempt gave sp1's counts one for one (82 violations at iteration 15), at 8 threads against sp1's 6.
 - Antenna round 0 found 4 nets over a ratio (``u_tags/_01499_``, ``u_tags/net14327`` and the two far-clock nets ``clkbuf_3_1__f_lite_clk_regs_far_clock`` and ``clkbuf_5_30__f_clk_regs_far_clock``). After repair_antennas the round's global route gave 4 nets spines, and its attempt went 426, 199, 175, 171, 168, 168 and then 164 from its seventh iteration to its fifteenth. Round 1 found no antenna violation, so the rounds ended.
-- The round saved its database and wrote its stamp at 20:40 UTC (eco_fix_hold 3,741 s, against 6,225 s in a0-make-5). Its last report holds 164 violations, 136 shorts and 28 spacing, all in the tag unit's east part (x 2,500 to 2,700 um, y 800 to 1,000 um), 10 of them against the rails (``u_tags/_11300_``, ``u_tags/_11913_``, ``u_tags/net21778`` and ``u_tags/net19280``); the most named pairs are ``u_tags/_11912_`` with ``u_tags/net22121`` (16) and ``u_tags/net22221`` with ``u_tags/net27788`` (14). What is left goes to the patch round's room step.
+- The round saved its database and wrote its stamp at 20:40 UTC (eco_fix_hold 3,741 s, against 6,225 s in a0-make-5). Its last report holds 164 violations, 136 shorts and 28 spacing, all in the tag unit's east part (x 2,500 to 2,700 um, y 800 to 1,000 um), 8 of them against the rails, on ``u_tags/net19129``, ``u_tags/_11268_``, ``u_tags/_11300_``, ``u_tags/_11913_`` and ``u_tags/net21778``; the most named pairs are ``u_tags/_11912_`` with ``u_tags/net22121`` (16) and ``u_tags/net22221`` with ``u_tags/net27788`` (14). What is left goes to the patch round's room step.
 - A walk over the result's wires (tmp/det6) finds 8 nets longer than 200 um and three times their half-perimeter plus 20 um, against 17 in a0-make-5's result and 9 in the ECO round's; all 8 carry their ECO-round wires (``u_tags/net22030``, 1,603 um for 288 um, among them), so the round added none. The nets of the table above read as in sp1 (``u_tags/net21227`` 799 um, ``g_lane_stage[2].row_sel[67]`` 329 um, ``u_tags/_12232_`` 25 um).
 
 Scratch run sp1, continued: the patch round on sp1's result (19:34 to 20:41 UTC, stopped)
