@@ -11,6 +11,7 @@ module dce_mesh_fetch
   input  logic                      take,
   input  logic [2:0]                pick_view,
   input  logic [VIEWS-1:0][5:0]     need_row,
+  input  logic [VIEWS-1:0]          need_valid,
   input  logic [VIEWS-1:0]          restart,
 
   output logic [VIEWS-1:0][5:0]     held_lo,
@@ -73,13 +74,15 @@ module dce_mesh_fetch
     for (int v = 0; v < VIEWS; v++) begin
       restart_wait[v] = (restart[v] || restart_held[v]) && !win_fresh[v];
       restart_now[v] = restart_wait[v] && !(busy && busy_view == 3'(v));
-      fetch_wanted[v] = enabled[v] && issued[v] < 6'(MESH_ROWS) && 7'(issued[v]) < 7'(need_row[v]) + 7'd3;
+      fetch_wanted[v] = enabled[v] && need_valid[v] && issued[v] < 6'(MESH_ROWS) &&
+                        7'(issued[v]) < 7'(need_row[v]) + 7'd3;
     end
   end
 
   // A fetch may start on a decision a cycle old. Its row bound can only
-  // widen in that cycle, and a late fetch for a view just disabled is
-  // harmless. A view waiting for its restart never starts.
+  // widen in that cycle. The live view_en still gates the start, because
+  // lite_rst_n clears it together with the base. A view waiting for its
+  // restart never starts.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_ok <= '0;
@@ -109,7 +112,7 @@ module dce_mesh_fetch
   logic [2:0]  start_view;
 
   assign first_view = last_view + 3'd1;
-  assign fetch_ready = fetch_ok & ~restart_wait;
+  assign fetch_ready = fetch_ok & view_en & ~restart_wait;
   assign fetch_twice = {fetch_ready, fetch_ready};
   assign fetch_turn = fetch_twice[{1'b0, first_view} +: 8];
 
@@ -148,7 +151,7 @@ module dce_mesh_fetch
       issued <= '0;
       held_lo <= '0;
       held_hi <= '0;
-      win_fresh <= '1;
+      win_fresh <= '0;
       beat_count <= 6'd0;
       error_seen <= 1'b0;
       ev_axi_err <= 1'b0;
@@ -191,16 +194,20 @@ module dce_mesh_fetch
           issued[v] <= 6'd0;
           win_fresh[v] <= 1'b1;
         end
-        if (take && pick_view == 3'(v)) begin
+        if (take && pick_view == 3'(v) || !enabled[v]) begin
           win_fresh[v] <= 1'b0;
         end
       end
     end
   end
 
+  // The base is taken at the start, ahead of a reset that clears it.
+  logic [22:0] burst_base;
+
   always_ff @(posedge clk) begin
     if (start) begin
       busy_view <= start_view;
+      burst_base <= mesh_base[start_view];
     end
     if (launch) begin
       burst_row <= issued[busy_view];
@@ -240,7 +247,7 @@ module dce_mesh_fetch
 
   always_ff @(posedge address_clk) begin
     if (address_due) begin
-      axi_araddr <= {mesh_base[busy_view], 9'd0};
+      axi_araddr <= {burst_base, 9'd0};
       axi_arid <= {1'b0, busy_view};
     end else begin
       axi_araddr[31:9] <= axi_araddr[31:9] + 23'(burst_row);

@@ -336,6 +336,11 @@ module dce_regs
   logic             used;
   logic             consume;
   logic             armed_next;
+  logic [5:0]       bit_a_next;
+  logic [5:0]       bit_b_next;
+  logic             flip_a_next;
+  logic             flip_b_next;
+  logic [1:0]       target_next;
 
   assign write_word = head[CH_AW][11:2];
   assign write_data = head[CH_W][31:0];
@@ -363,16 +368,50 @@ module dce_regs
     end
   end
 
+  // injection pattern
+  always_comb begin
+    bit_a_next = bit_a_q;
+    bit_b_next = bit_b_q;
+    flip_a_next = flip_a_q;
+    flip_b_next = flip_b_q;
+    target_next = target_q;
+    if (!lite_rst_n) begin
+      bit_a_next = '0;
+      bit_b_next = '0;
+      flip_a_next = 1'b0;
+      flip_b_next = 1'b0;
+      target_next = '0;
+    end else begin
+      if (write_inject && write_strobe[0]) begin
+        bit_a_next = write_data[5:0];
+      end
+      if (write_inject && write_strobe[1]) begin
+        bit_b_next = write_data[13:8];
+      end
+      if (write_inject && write_strobe[2]) begin
+        flip_a_next = write_data[16];
+        flip_b_next = write_data[17];
+        target_next = write_data[21:20];
+      end
+    end
+  end
+
+  // The decoded flips load on the same edge as the fields and the arm, so
+  // the core never sees a new arm with the previous pattern.
+  always_ff @(posedge lite_clk) begin
+    bit_a_q <= bit_a_next;
+    bit_b_q <= bit_b_next;
+    flip_a_q <= flip_a_next;
+    flip_b_q <= flip_b_next;
+    target_q <= target_next;
+    flip_q <= (64'(flip_a_next) << bit_a_next) | (64'(flip_b_next) << bit_b_next);
+  end
+
   always_ff @(posedge lite_clk) begin
     if (!lite_rst_n) begin
       view_en_q <= '0;
       irq_status_q <= '0;
       irq_enable_q <= '0;
-      bit_a_q <= '0;
-      bit_b_q <= '0;
-      flip_a_q <= 1'b0;
-      flip_b_q <= 1'b0;
-      target_q <= '0;
       armed_q <= 1'b0;
       arm_out_q <= 1'b0;
       used_c_q <= 1'b0;
@@ -386,17 +425,6 @@ module dce_regs
       if (write_irq_enable && write_strobe[0]) begin
         irq_enable_q <= write_data[IRQS-1:0];
       end
-      if (write_inject && write_strobe[0]) begin
-        bit_a_q <= write_data[5:0];
-      end
-      if (write_inject && write_strobe[1]) begin
-        bit_b_q <= write_data[13:8];
-      end
-      if (write_inject && write_strobe[2]) begin
-        flip_a_q <= write_data[16];
-        flip_b_q <= write_data[17];
-        target_q <= write_data[21:20];
-      end
       armed_q <= armed_next;
       // the core sees a new arm only after it has dropped the last one
       arm_out_q <= armed_next && !used;
@@ -404,10 +432,6 @@ module dce_regs
       used_q_q <= inject_used_q;
       irq_q <= |(irq_status_q & irq_enable_q);
     end
-  end
-
-  always_ff @(posedge lite_clk) begin
-    flip_q <= (64'(flip_a_q) << bit_a_q) | (64'(flip_b_q) << bit_b_q);
   end
 
   for (genvar v = 0; v < VIEWS; v++) begin : g_mesh_base

@@ -29,6 +29,7 @@ module dce_scheduler
   output logic [15:0]               tile_clock,
 
   output logic [VIEWS-1:0][5:0]     need_row,
+  output logic [VIEWS-1:0]          need_valid,
   output logic [VIEWS-1:0]          restart
 );
 
@@ -272,6 +273,7 @@ module dce_scheduler
     if (!rst_n) begin
       last_row <= '0;
       need_row <= '0;
+      need_valid <= '0;
       restart <= '0;
     end else begin
       if (take) begin
@@ -287,6 +289,7 @@ module dce_scheduler
         end else begin
           need_row[v] <= last_row[v];
         end
+        need_valid[v] <= preload_first[v] || preload_second[v] || head_valid[v];
         restart[v] <= head_valid[v] && frame_start[v] && !preload_first[v] && !preload_second[v] &&
                       !(take && pick_view == 3'(v));
       end

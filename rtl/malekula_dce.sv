@@ -133,6 +133,7 @@ module malekula_dce
   logic [VIEWS-1:0][5:0]  held_hi;
   logic [VIEWS-1:0]       win_fresh;
   logic [VIEWS-1:0][5:0]  need_row;
+  logic [VIEWS-1:0]       need_valid;
   logic [VIEWS-1:0]       restart;
 
   // scheduler to interpolator and context
@@ -330,6 +331,7 @@ module malekula_dce
     .pick_frame_start (pick_frame_start),
     .tile_clock       (tile_clock),
     .need_row         (need_row),
+    .need_valid       (need_valid),
     .restart          (restart)
   );
 
@@ -342,6 +344,7 @@ module malekula_dce
     .take         (take),
     .pick_view    (pick_view),
     .need_row     (need_row),
+    .need_valid   (need_valid),
     .restart      (restart),
     .held_lo      (held_lo),
     .held_hi      (held_hi),
