@@ -187,20 +187,6 @@ Timing models                 Arcs of the coordinate bus and of the AXI4 read ma
 Status
 ------
 
-The views are built, not committed. ``make handoff`` has run only on a database after clock tree synthesis, before the hand-off carried a SPEF for each corner, and no GDS, SPEF or timing model of a routed revision has been built with it. The step that copies the parasitics was run alone on an unrouted database: with the tt and ff files absent it stopped and named both, and with all three present it copied them.
+The views are built by ``make handoff`` and are not committed. They were last built from the final databases of A0 run a0-route-7 after its fix round and of B0 run b0-route-7. The RTL has since taken three changes, for the mesh rows of a frame start, mesh bursts after ``lite_rst_n`` and ``ECC_INJECT`` (Specification, section Changes after the freeze), so views of the current RTL come from the next final databases. Neither revision is signed off, and the open items stand in signoff/pending.
 
-B0's script has run on two databases of A0 run a0-route-7: its global-route database, which has no detailed routes, and its routed database from before A0's own ECO round. The second B0 was detailed routed and extracted, but no GDS was streamed and no hand-off views were built from it. Figures are at ss with the B0 constraints, on parasitics estimated from the global routes for the first and on the kit's max extraction for the second. The clock comparison reads each revision's own extraction at ss and ff.
-
-=============================================================== ================== ==================
-Figure                                                          Global route       Routed
-=============================================================== ================== ==================
-Worst slack from the coordinate inputs                          +0.338 ns          +0.756 ns
-Worst slack to the coordinate outputs                           +2.589 ns          +2.414 ns
-Worst slack from the AXI inputs                                 +0.763 ns          +0.428 ns
-Pins over a slew, capacitance or fanout limit on B0's nets      0 of 863           0 of 924
-Instances added, resized or moved, limit 2,875                  175                202
-Clock pins more than 10 ps from A0, ss                          0 of 7,724         305, worst +46.0 ps
-Clock pins more than 10 ps from A0, ff                          0 of 7,724         25, worst +14.3 ps
-=============================================================== ================== ==================
-
-The global-route B0 was compared with placement parasitics only. In the routed B0 every clock wire is identical to A0's, and the clock arrival moves because the moved coordinate nets run beside the clock wires of the port registers and add coupling capacitance to them (up to 8.8 fF on a leaf net of 26.9 fF). ``make compare-clocks`` therefore fails on it. The global-route column was made before ``coord_ready`` took its pin by the logic behind its input buffer, and the routed column after.
+In B0 every clock wire is identical to A0's. The clock arrival at the coordinate registers still moves, because B0's coordinate nets run beside the clock leaves of those registers and add 1 to 4 fF of coupling to them, so ``make compare-clocks`` fails on b0-route-7.

@@ -62,3 +62,8 @@ b0-budgets-9 (sign-off 1.6d, 2026-12-25, evening session)
 ---------------------------------------------------------
 
 Asked again after the machine's notice that 'signoff help closing' had been corrected and that every 'tool:' row should be tried again; sign-off still reports 1.6d. The same command on the same placed database (``-j 1``, 138 s for the timing checks, its own --out). SIGNOFF PARTIAL, 5 passed; input_delay/func and output_delay/func hold at 3 corners under A0's functional constraints and unmatched passes (0 tighter limits bind nothing), read from the run's report. The row stays.
+
+b0-budgets-10 (sign-off 1.6d, 2026-12-26)
+-----------------------------------------
+
+The same command on the placed database of run a0-make-7 (the current RTL, ``-j 1``, 120 s for the timing checks, its own --out): ``signoff run signoff/malekula_dce_b0.toml --early build/flow/place/malekula_dce.odb -D func_sdc=constraints/func.sdc -j 1``. SIGNOFF PARTIAL, 5 passed; input_delay/func and output_delay/func hold at 3 corners under A0's functional constraints, so B0's own entries still bind nothing and the 'tool:' row stays.

@@ -8,9 +8,9 @@ The picture is the routed A0 of run a0-route-7 after its patch round (met2, met3
 
 ## Targets and results
 
-Neither revision is signed off, and release 1.0 is not named: no run of `make signoff` from a clean checkout has been made, A0 still misses the slew limit on 15 pins at ss, and B0 carries A0's misses of the fix round and two shorts of its own (below). The RTL was frozen at commit 01be9e9, and the changes made after the freeze, each with its report as the reason, are listed in the Specification, section Changes after the freeze. The outline is fixed (section Die size).
+Neither revision is signed off, and release 1.0 is not named. The RTL was frozen at commit 01be9e9, and every change made since, with its reason, is listed in the Specification, section Changes after the freeze. The last three (the mesh rows of a frame start, mesh bursts after `lite_rst_n`, and `ECC_INJECT`) came after every layout below, and run a0-make-7 rebuilds A0 with them (section Status). The outline is fixed (section Die size).
 
-A0 figures come from sign-off's full run on run a0-route-7 after its patch round (RTL af8651a; flow 5ea05c7 to detailed routing, c2be05d for the ECO round, 2667547 for the fix round, 3d43243 for the patch round; build folder a0r7d). The machine holding that build folder was replaced before the run's excerpt was written and before runs/signoff.csv was renewed, so the A0 figures were read from the run's output at the time and runs/signoff.csv still holds the fix round's. B0 figures come from eco/b0.tcl of commit 2638ebe on the final database of a0-route-7 after its fix round (build folder b0_a0r7c) and sign-off's full run of signoff/malekula_dce_b0.toml on it; the B0 made from the patch round's A0 (b0-route-8) was not judged by sign-off before the machine was replaced. Both were made by hand with the commands of the makefiles, not by one `make signoff`. Records: runs/a0-route-7.rst, runs/b0-route-7.rst, runs/b0-route-8.rst; excerpts in runs/a0_route_7/ (up to the fix round) and runs/b0/. Every figure that rests on the SRAMs is an estimate, since their models are typical only.
+The A0 figures come from sign-off's full run on run a0-route-7 after its patch round, the last A0 that the whole flow took to sign-off (RTL af8651a; flow 5ea05c7 to detailed routing, c2be05d for the ECO round, 2667547 for the fix round, 3d43243 for the patch round). No excerpt of that run was kept, since its machine was replaced first, so its figures were read from the run's output at the time. The B0 figures come from sign-off's full run on run b0-route-7, eco/b0.tcl of commit 2638ebe on a0-route-7 after its fix round. Both were made by hand with the makefiles' commands, not by one `make signoff`. Records: runs/a0-route-7.rst and runs/b0-route-7.rst; excerpts in runs/a0_route_7/ (up to the fix round) and runs/b0/. Every figure that rests on the SRAMs is an estimate, since their models are typical only.
 
 | target | specification | A0 (a0-route-7, patch round) | B0 target | B0 (b0-route-7, on the fix round's A0) |
 |---|---|---|---|---|
@@ -60,16 +60,20 @@ The project needs the sign-off command `signoff` (version 1.6), OpenROAD, OpenRO
 
 ## Status
 
-`make signoff` builds A0 to GDS (stages cts, hold, global_route, detail_route, eco, eco_fix, eco_patch, final), makes B0 from A0's final database (`make b0`, with its instance count printed), and runs sign-off on both configurations with the own checks: scan-flush, reset-x, check-clocks and check-outline with their bad cases on A0, check-clocks and check-outline on B0, check-b0-budgets and compare-clocks with their bad cases. No run of it as a whole from a clean checkout has been made: in run a0-route-7 synthesis to hold took about 14 minutes, global routing about 35, detailed routing about two hours, the ECO round 3.6 hours, the fix round 2.2 hours and the patch round about 1.9 hours at 8 threads, nearly all of the last three in routing and antenna rounds. The figures above come from the same scripts, run stage by stage by hand with the makefiles' commands (records in runs/a0-route-7.rst, runs/b0-route-7.rst and runs/b0-route-8.rst). The whole would take about 12 hours at 8 threads, more than one working session, so it finishes only where the build folder survives between sessions. Run a0-make-1 rebuilt A0 by `make final` from an empty build folder on a new machine: through the ECO round's first session, as far as it ran in one session, every figure equalled a0-route-7's (runs/a0-make-1.rst). Run a0-make-2, `make final` on that build folder with the ECO round's new mending of clock nets over the slew limit, stopped in the ECO hold session's first antenna round with DRT-0352 (guides congested) after the new upper-layer route; the flow was changed for it. A third try ran the whole ECO round, with no DRT-0352 and 0 violations and 0 antenna violations at its end. The fix round then stopped in its setup repair with GRT-0703 in the incremental global route, and works without it since. Its seventh try ran the fix round to the end, with its own hold session (flow/eco_fix_hold.tcl) and a retry of the routing on DRT-0206, but its routing ended at 450 violations in the tag unit's east part, where the round's useful skew placed 204 clock delay cells, and its routed result reads setup -1.208 ns at ss (TNS -227.973) against the +0.045 ns that the round estimated, from detours of untouched A0 nets in that region. The useful skew, judged at the session's global route, gave the same repaired setup without it (+0.043 against +0.045 ns) for 78 changed nets instead of 647 and a third of the overflow, so the fix round no longer applies it. The eighth try, without it, placed 86 hold buffers instead of 204, and its routing stood at 172 violations from its 25th to its 40th iteration, when the session ended. No sign-off was made of either try (runs/a0-make-2.rst). Run a0-make-3 ran the fix round twice more. Routing in 20-iteration cycles, each taking the wires off the nets of the last attempt's violations, stayed at 172 and then 178 violations, since those nets got the same guides through gcells with no track left. A global route without layer adjustments, with the 4,296 nets near its congestion routed again, left 11 congested gcells instead of 50, but the router then started from 44,266 violations, fell slowly, and lost its progress at each DRT-0206 stop on the same nets. It was stopped by hand at 39,183 (runs/a0-make-3.rst). Run a0-make-4 dropped that rip-up: with three nets that the router broke cleared first, the routing went from 1,731 violations to one met1 short between two nets that the fix round did not change (`u_tags/_12228_`, `u_tags/net22000`) in 13 iterations, but neither cycles on those two nets nor on every net within 10 um of the violations removed it, and the run was stopped by hand (runs/a0-make-4.rst). Run a0-make-5 moved a nor2_1 out of that boxed-in pin row, cut a cycle's rip-up to the nets with the fewest pins, and stops cycles without progress: the fix round ended (stamp written), with 4 met1 shorts against the rails in the same part of the tag unit. Sign-off on a final database made from its result without the patch round (scratch folder, FINAL_STAGE=eco_fix) gave setup -1.632 ns at ss on 616 endpoints, 75 pins over the slew limit at ss, 4 shorts and 7 open nets, and SIGNOFF FAIL; hold passes (+0.041 ns). The cause read so far: the round's global routes, with congestion allowed and no layer adjustments, laid nets of the tag unit at up to 6.7 times their ECO-round length (1.5 to 1.9 mm). The patch round, now with a step that routes again every net within 1 um of the fix round's last violations (clean in seven iterations in a scratch run), was started on that result and stopped, since it mends a0-route-7's misses, not a start 1.6 ns short (runs/a0-make-5.rst). The fix round's stamp stands, so the next `make final` starts at the patch round. Run a0-make-6 read the causes: the detoured nets were nets that the round's own repairs had changed (a hold buffer on one scan-data load of a row-select net, the setup repair's edits), which lost their wires and were laid again by a global route that finds no room in the tag unit's east part; and each of the 7 opens lay at a cell resized in place, whose nets kept wires laid to the old pin shapes. The fix and patch rounds now give a net whose guides reach more than 20.7 um beyond its pins' box a spine within that box as its guides, take the wires off the nets of cells resized in place, and the fix round runs no routing cycles. Sign-off on a final database made from that fix round's result without the patch round (scratch folder, as before) gave setup -0.374 ns at ss on 100 endpoints, 23 pins over the slew limit at ss, 0 over capacitance, hold +0.040 ns at ff, no open net, and 31 shorts that the round's last routing left in the tag unit's east part, SIGNOFF FAIL; the patch round has not yet run on it (runs/a0-make-6.rst).
+`make signoff` builds A0 to GDS (synthesis to detailed routing, the ECO, fix and patch rounds, and the final database), makes B0 from A0's final database (`make b0`, with its instance count printed), and runs sign-off on both configurations with the own checks: scan-flush, reset-x, check-clocks and check-outline with their bad cases on A0, check-clocks and check-outline on B0, check-b0-budgets and compare-clocks with their bad cases. It takes about 12 hours at 8 threads, more than one working session, so it finishes only where the build folder survives between sessions. No run of it as a whole has been made.
+
+Run a0-make-7 is `make final` on the current RTL from an empty build folder, at 8 threads (runs/a0-make-7.rst). Synthesis to hold repair took 9 minutes.
+
+The flow's last sign-off was made on a final database built from the fix round of run a0-make-6 (earlier RTL) without its patch round, and gave SIGNOFF FAIL: setup -0.374 ns at ss on 100 endpoints, 23 pins over the slew limit at ss, 6 clock pins over 150 ps at tt and one port register 0.503 ns from the clock mean, and 31 shorts left by the round's routing in the tag unit's east part, seen also by LVS and as 12 spacing errors by DRC; hold was met (+0.040 ns at ff), with no open net (runs/a0-make-6.rst). These are the classes that the patch round is written for, and it has not yet run on such a start.
 
 `make handoff` built every view of both revisions from the final databases of a0-route-7 after its fix round and of b0-route-7 (GDS, LEF abstract, Liberty models at ss, tt and ff, netlists, SPEF of each corner, SDC of each mode, pin order), and make handoff-model-bad saw the models' guard stop on a SPEF without one net.
 
-Open, as listed in signoff/pending:
+Open items, one row each in signoff/pending:
 
-- malekula_dce:electrical: 15 pins over the slew limit at ss after the patch round, 0 at tt: 10 on two clock trunk nets (clk_port_clock, 0.841 ns; clknet_5_10__leaf_clk_regs, 0.787 ns), 2 gate enables at the end of the patch round's enable chain (0.974 ns) and 3 on one row-select flip-flop's net (0.827 ns). flow/eco_patch.tcl has since been changed for the last two causes (an end buffer for each group of enables, a weak driver resized), but has not run on its input, so `make signoff` would now give other A0 figures than those above (runs/a0-route-7.rst, section Changes to the patch round after its sign-off). The ECO and fix rounds now mend clock nets over 0.70 ns at ss: a copy of the driver for each load group more than 500 um from the rest, and a route on met3 and met4 alone; on a detailed-route database the six nets so made read at most 0.515 ns at ss (runs/a0-trunk-1.rst, trial a0-trunk-3). The fix round's hold repair at ff comes after it, since the roots arrive up to 95 ps earlier at ff against `lite_clk`. In run a0-make-2 the ECO round with this mending routed clean, but the fix round after it did not (above), so it has not reached sign-off.
+- malekula_dce, electrical, slew at ss: 15 pins over in a0-route-7 after its patch round (worst 0.974 ns), on two clock trunk nets, two gate enables and one row-select net. The ECO, fix and patch rounds have since been changed for each of these causes, and none of those changes has reached sign-off in a run of the whole flow.
 - b0_port_budgets (tool): sign-off binds the locked A0 port entries ahead of B0's own, so make check-b0-budgets holds B0's budgets.
-- b0_clock_arrival: b0-route-7: ss 254 of 7,724 over, worst +30.0 ps; ff 0 over, worst +7.6 ps (fails). b0-route-8's own count: 265 over at ss, worst 37.9 ps.
-- malekula_dce_b0:slack, clocks, electrical: b0-route-7 carries the fix round's A0 misses, since it holds every net and cell outside its own; the patch round has met A0's setup and clock slew since, but no B0 made from it has been judged by sign-off.
-- malekula_dce_b0:routing and lvs: 2 met1 shorts in b0-route-7 between nets that B0 made and clock nets that it held FIXED while routing, which the detailed router's own count did not show; likely the router does not check its wires against FIXED ones (the reverted trial with every A0 wire FIXED made 30). On a detailed-route start the same script made 3 such shorts, and without the FIXED clock wires none, with the clock arrival no worse (runs/b0-proxy-1.rst), so eco/b0.tcl no longer writes them FIXED; it has not yet run on A0's final database.
+- b0_clock_arrival: b0-route-7 moves 254 of 7,724 clock pins by more than 10 ps at ss (worst +30.0 ps); ff is within 10 ps.
+- malekula_dce_b0, slack (setup at ss, -0.210 ns on 15 endpoints), clocks (slew at tt, 6 pins) and electrical (slew at ss, 30 pins, and at tt, 4 pins): b0-route-7 carries the misses of the A0 it was made from, a0-route-7 after its fix round, since it keeps every cell and net outside its own.
+- malekula_dce_b0, routing (shorts, met1 shorts) and lvs (shorts): 2 met1 shorts in b0-route-7 between B0's new nets and clock nets that it held FIXED while routing. eco/b0.tcl holds no clock wire FIXED any more and has not yet run on A0's final database.
 
-Finding R18 of the design review is fixed in the RTL for a burst outstanding at the disable (bench run test=restart); the interface rule that a view enabled again starts with tile (0, 0) stays, since a tile (0, 0) discarded behind another tile still loses its restart. Release 1.0 is not named.
+Finding R18 of the design review is fixed in the RTL for a burst outstanding at the disable (bench run test=restart). The interface rule that a view enabled again starts with tile (0, 0) stays, since a tile (0, 0) discarded behind another tile still loses its restart.
