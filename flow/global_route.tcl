@@ -54,7 +54,11 @@ repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_final.rpt
+
+# The last incremental route can end congested where its own iterations find no way out (a0-make-7: GRT-0116 after 38
+# buffers and 155 resizes), so the guides are made once more by a full route, which stops the stage on any overflow.
+global_route -end_incremental -allow_congestion
+global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_final.rpt -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 estimate_parasitics -global_routing
