@@ -171,6 +171,8 @@ module dce_tb;
   int warp_jitter [VIEWS];
   int warp_seed;
   int version_shift;
+  int base_shift;
+  int mesh_epoch;
 
   function automatic int mix(int a, int b, int c, int d);
     int unsigned h;
@@ -194,7 +196,13 @@ module dce_tb;
     return value;
   endfunction
 
-  function automatic logic [31:0] mesh_point(int view, int version, int column, int row);
+  // Meshes at different bases, or one rewritten in place, differ by a small x offset. It stays under a
+  // pixel, so a unit warp on whole pixels keeps every coordinate in its block when the wrong mesh is read.
+  function automatic int mesh_mark(logic [31:0] base, int epoch);
+    return base_shift * (int'(base[28:25]) + epoch);
+  endfunction
+
+  function automatic logic [31:0] mesh_point(int view, int version, int mark, int column, int row);
     int x;
     int y;
     int jx;
@@ -236,11 +244,11 @@ module dce_tb;
         y = warp_y0[view] + 256 * row;
       end
     endcase
-    x = x + version_shift * version;
+    x = x + version_shift * version + mark;
     return make_point(saturate(x), saturate(y));
   endfunction
 
-  function automatic void expected_group(int view, int version, int tile_x, int tile_y, int group,
+  function automatic void expected_group(int view, int version, int mark, int tile_x, int tile_y, int group,
                                          output logic [15:0] xs [LANES], output logic [15:0] ys [LANES],
                                          output logic [LANES-1:0] mask);
     for (int l = 0; l < LANES; l++) begin
@@ -257,8 +265,8 @@ module dce_tb;
         pixel_of(tile_x, tile_y, n, px, py);
         cx = px / 16;
         cy = py / 16;
-        coordinate_of(mesh_point(view, version, cx, cy), mesh_point(view, version, cx + 1, cy),
-                      mesh_point(view, version, cx, cy + 1), mesh_point(view, version, cx + 1, cy + 1),
+        coordinate_of(mesh_point(view, version, mark, cx, cy), mesh_point(view, version, mark, cx + 1, cy),
+                      mesh_point(view, version, mark, cx, cy + 1), mesh_point(view, version, mark, cx + 1, cy + 1),
                       px % 16, py % 16, xs[l], ys[l]);
         mask[l] = 1'b1;
       end
@@ -292,6 +300,9 @@ module dce_tb;
     if (addr == REG_CTRL) begin
       value = merge({24'd0, model_ctrl}, data, strb);
       model_ctrl = value[7:0];
+      // an enabled view ends the watch that lite_rst_n started
+      if (model_ctrl != '0)
+        lite_watch = 1'b0;
     end else if (addr == REG_IRQ_STATUS) begin
       if (strb[0])
         expect_irq &= ~data[5:0];
@@ -321,10 +332,16 @@ module dce_tb;
     logic [63:0] data;
     int frame;
     int error;
+    longint frame_cycle;
+    logic [31:0] base;
+    int mark;
   } entry_t;
 
   entry_t queue_model [VIEWS][$];
   int frame_count [VIEWS];
+  longint frame_cycle [VIEWS];
+  logic [31:0] frame_base [VIEWS];
+  int frame_mark [VIEWS];
   logic [63:0] desc_out [$];
   bit desc_pause;
   int desc_valid_percent;
@@ -359,6 +376,11 @@ module dce_tb;
       expect_desc_drop++;
       expect_irq[IRQ_DESC_DROP] = 1'b1;
     end else begin
+      if (d.tile_x == 0 && d.tile_y == 0 || frame_count[d.view] < 0) begin
+        frame_cycle[d.view] = (d.tile_x == 0 && d.tile_y == 0) ? now : -1;
+        frame_base[d.view] = model_base[d.view];
+        frame_mark[d.view] = mesh_mark(model_base[d.view], mesh_epoch);
+      end
       if (d.tile_x == 0 && d.tile_y == 0)
         frame_count[d.view]++;
       else if (frame_count[d.view] < 0)
@@ -366,6 +388,9 @@ module dce_tb;
       entry.data = data;
       entry.frame = frame_count[d.view];
       entry.error = desc_armed;
+      entry.frame_cycle = frame_cycle[d.view];
+      entry.base = frame_base[d.view];
+      entry.mark = frame_mark[d.view];
       desc_armed = 0;
       queue_model[d.view].push_back(entry);
     end
@@ -620,6 +645,8 @@ module dce_tb;
   int tile_x;
   int tile_y;
   int tile_frame;
+  int tile_mark;
+  int tile_wrong;
   int group_index;
   longint tile_first;
   int tile_allocations;
@@ -659,6 +686,68 @@ module dce_tb;
   int measured_swaps;
   int unswapped_boundaries;
 
+  // descriptor errors armed while descriptors stream, where the codeword that takes one is not known
+  bit stream_errors;
+  int stream_doubles;
+  string stream_what;
+  int stream_views [4];
+  int stream_next [VIEWS];
+
+  // views whose tiles must use rows of their own frame
+  bit frame_watch [VIEWS];
+
+  function automatic bit starts_with(int view, entry_t entry);
+    descriptor_t d;
+    logic [15:0] xs [LANES];
+    logic [15:0] ys [LANES];
+    logic [LANES-1:0] mask;
+    d = entry.data;
+    expected_group(view, entry.frame, entry.mark, int'(d.tile_x), int'(d.tile_y), 0, xs, ys, mask);
+    for (int l = 0; l < LANES; l++)
+      if (mask[l] && (coord_x[16*l +: 16] != xs[l] || coord_y[16*l +: 16] != ys[l]))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void note_discard(int view, entry_t entry);
+    descriptor_t d;
+    d = entry.data;
+    if (trace)
+      $display("cycle %0d: tile (%0d,%0d) of view %0d discarded", cycle, d.tile_x, d.tile_y, view);
+    if (stream_doubles > 0)
+      stream_doubles--;
+    else
+      fail($sformatf("tile (%0d,%0d) of view %0d never ran, its descriptor was discarded as a double error; %s",
+                     d.tile_x, d.tile_y, view, stream_what));
+  endfunction
+
+  // a head whose tile is not the one on the port, while the next entry's is, was discarded
+  function automatic void find_discard(int view);
+    if (queue_model[view].size() < 2 || starts_with(view, queue_model[view][0])
+        || !starts_with(view, queue_model[view][1]))
+      return;
+    note_discard(view, queue_model[view].pop_front());
+  endfunction
+
+  // rows of a tile come from its own frame, read after its tile (0,0) arrived, from the base written then
+  function automatic void check_frame_rows(int view, entry_t entry);
+    for (int r = tile_y; r <= tile_y + 1; r++) begin
+      logic [31:0] due;
+      due = entry.base + 32'(512 * r);
+      if (row_read_cycle[view][r] < 0) begin
+        fail($sformatf("tile (%0d,%0d) of view %0d starts and mesh row %0d was never read", tile_x, tile_y, view, r));
+        return;
+      end
+      if (row_read_cycle[view][r] < entry.frame_cycle || row_read_addr[view][r] != due) begin
+        fail({$sformatf("tile (%0d,%0d) of view %0d uses mesh row %0d read from %h in cycle %0d, ", tile_x, tile_y,
+                        view, r, row_read_addr[view][r], row_read_cycle[view][r]),
+              $sformatf("expected it read from %h after its frame's tile (0,0) came in cycle %0d", due,
+                        entry.frame_cycle)});
+        return;
+      end
+    end
+  endfunction
+
   function automatic logic [15:0] tile_clock_now();
     return 16'((cycle - core_rise - 2) / TICK_CYCLES);
   endfunction
@@ -689,19 +778,25 @@ module dce_tb;
       edf_arm = 1'b0;
       edf_strict = 1'b1;
     end
+    if (stream_errors)
+      find_discard(view);
     if (queue_model[view].size() == 0) begin
       fail($sformatf("a tile of view %0d starts with no descriptor queued for it", view));
       tile_x = 0;
       tile_y = 0;
       tile_frame = 0;
+      tile_mark = 0;
     end else begin
       entry = queue_model[view].pop_front();
       d = entry.data;
       tile_x = int'(d.tile_x);
       tile_y = int'(d.tile_y);
       tile_frame = entry.frame;
+      tile_mark = entry.mark;
       if (entry.error == 1)
         desc_corrected++;
+      if (frame_watch[view] && entry.frame_cycle >= 0)
+        check_frame_rows(view, entry);
     end
     if (tile_frame > rows_done_version[view]
         || (tile_frame == rows_done_version[view] && rows_done[view] < tile_y + 1))
@@ -728,6 +823,7 @@ module dce_tb;
       $display("cycle %0d: tile (%0d,%0d) of view %0d starts, swap %0d", now, tile_x, tile_y, view, swapped);
     in_tile = 1'b1;
     tile_view = view;
+    tile_wrong = 0;
     group_index = 0;
     tile_first = now;
     tile_allocations = 0;
@@ -736,6 +832,9 @@ module dce_tb;
   endfunction
 
   function automatic void end_tile(longint now);
+    if (tile_wrong > 1)
+      fail($sformatf("%0d of %0d coordinates of view %0d tile (%0d,%0d) differ from the reference", tile_wrong,
+                     TILE_PIXELS, tile_view, tile_x, tile_y));
     in_tile = 1'b0;
     last_view = tile_view;
     last_transfer = now;
@@ -778,7 +877,7 @@ module dce_tb;
         fail($sformatf("coord_view %0d inside a tile of view %0d", coord_view, tile_view));
     end
 
-    expected_group(tile_view, tile_frame, tile_x, tile_y, group_index, xs, ys, mask);
+    expected_group(tile_view, tile_frame, tile_mark, tile_x, tile_y, group_index, xs, ys, mask);
     if (coord_last != (group_index == GROUPS - 1))
       fail($sformatf("coord_last %0d on group %0d", coord_last, group_index));
     if (coord_mask != mask)
@@ -788,10 +887,14 @@ module dce_tb;
                      coord_lbptr, group_index, tile_view, tile_x, tile_y, cache.pointer));
     for (int l = 0; l < LANES; l++) begin
       blocks[l] = block_of(xs[l], ys[l]);
-      if (coord_x[16*l +: 16] != xs[l] || coord_y[16*l +: 16] != ys[l])
-        fail($sformatf("lane %0d of group %0d, view %0d tile (%0d,%0d): (%0d,%0d), expected (%0d,%0d)",
-                       l, group_index, tile_view, tile_x, tile_y, coord_x[16*l +: 16], coord_y[16*l +: 16],
-                       xs[l], ys[l]));
+      // the first wrong coordinate of a tile is shown, the rest are counted at its end
+      if (coord_x[16*l +: 16] != xs[l] || coord_y[16*l +: 16] != ys[l]) begin
+        if (tile_wrong == 0)
+          fail($sformatf("lane %0d of group %0d, view %0d tile (%0d,%0d): (%0d,%0d), expected (%0d,%0d)",
+                         l, group_index, tile_view, tile_x, tile_y, coord_x[16*l +: 16], coord_y[16*l +: 16],
+                         xs[l], ys[l]));
+        tile_wrong++;
+      end
     end
 
     error = cache.lookup(tile_view, blocks, mask, lines, allocations);
@@ -882,6 +985,7 @@ module dce_tb;
     int view;
     int row;
     int version;
+    int mark;
     longint start;
     int beat;
     int plan;
@@ -895,6 +999,8 @@ module dce_tb;
   int rows_fetched [VIEWS];
   int rows_done [VIEWS];
   int rows_done_version [VIEWS];
+  longint row_read_cycle [VIEWS][MESH_ROWS];
+  logic [31:0] row_read_addr [VIEWS][MESH_ROWS];
   int bursts_since_reset;
   int axi_error_plan [int];
   bit axi_block;
@@ -908,6 +1014,12 @@ module dce_tb;
   logic [31:0] held_araddr;
   logic [3:0] held_arid;
 
+  // bases as they stood when lite_rst_n fell, for the one burst that may have been decided before it
+  bit lite_watch;
+  int lite_bursts;
+  longint lite_fall_cycle;
+  logic [31:0] base_kept [VIEWS];
+
   function automatic void accept_burst(longint now);
     burst_t burst;
     int view;
@@ -919,13 +1031,31 @@ module dce_tb;
         || axi_arprot != 3'b000)
       fail($sformatf("AR fields len %0d size %0d burst %0d cache %b prot %b", axi_arlen, axi_arsize, axi_arburst,
                      axi_arcache, axi_arprot));
-    offset = longint'(axi_araddr) - longint'(model_base[view]);
-    if (offset < 0 || offset % 512 != 0 || offset / 512 >= MESH_ROWS) begin
-      fail($sformatf("axi_araddr %h is no mesh row of view %0d (base %h)", axi_araddr, view, model_base[view]));
-      offset = 0;
+    if (lite_watch) begin
+      lite_bursts++;
+      offset = longint'(axi_araddr) - longint'(base_kept[view]);
+      if (lite_bursts > 1)
+        fail($sformatf("axi_araddr %h of view %0d, %0d cycles after lite_rst_n fell: a second burst since the reset",
+                       axi_araddr, view, now - lite_fall_cycle));
+      else if (offset < 0 || offset % 512 != 0 || offset / 512 >= MESH_ROWS)
+        fail({$sformatf("axi_araddr %h of view %0d, %0d cycles after lite_rst_n fell: expected no new burst, ",
+                        axi_araddr, view, now - lite_fall_cycle),
+              $sformatf("or the one decided before it from MESH_BASE%0d %h as written", view, base_kept[view])});
+      // a stray burst keeps the model's row order
+      if (offset < 0 || offset % 512 != 0 || offset / 512 >= MESH_ROWS)
+        offset = 512 * (mesh_last_row[view] + 1);
+    end else begin
+      offset = longint'(axi_araddr) - longint'(model_base[view]);
+      if (offset < 0 || offset % 512 != 0 || offset / 512 >= MESH_ROWS) begin
+        fail($sformatf("axi_araddr %h is no mesh row of view %0d (base %h)", axi_araddr, view, model_base[view]));
+        offset = 0;
+      end
     end
     burst.view = view;
     burst.row = int'(offset / 512);
+    burst.mark = mesh_mark(axi_araddr - 32'(offset), mesh_epoch);
+    row_read_cycle[view][burst.row] = now;
+    row_read_addr[view][burst.row] = axi_araddr;
     if (mesh_last_row[view] < 0) begin
       if (burst.row != 0)
         fail($sformatf("first row fetched for view %0d is %0d", view, burst.row));
@@ -994,9 +1124,10 @@ module dce_tb;
       int k;
       k = bursts[0].beat;
       axi_rvalid <= 1'b1;
-      axi_rdata[31:0] <= mesh_point(bursts[0].view, bursts[0].version, 2 * k, bursts[0].row);
-      axi_rdata[63:32] <= (k < MESH_BEATS - 1) ? mesh_point(bursts[0].view, bursts[0].version, 2 * k + 1, bursts[0].row)
-                                               : $urandom();
+      axi_rdata[31:0] <= mesh_point(bursts[0].view, bursts[0].version, bursts[0].mark, 2 * k, bursts[0].row);
+      axi_rdata[63:32] <= (k < MESH_BEATS - 1)
+                          ? mesh_point(bursts[0].view, bursts[0].version, bursts[0].mark, 2 * k + 1, bursts[0].row)
+                          : $urandom();
       axi_rlast <= (k == MESH_BEATS - 1);
       axi_rresp <= beat_response(bursts[0].plan, k);
       axi_rid <= bursts[0].id;
@@ -1044,6 +1175,10 @@ module dce_tb;
       rows_done[v] = -1;
       rows_done_version[v] = 0;
       view_tiles[v] = 0;
+      for (int r = 0; r < MESH_ROWS; r++) begin
+        row_read_cycle[v][r] = -1;
+        row_read_addr[v][r] = '0;
+      end
     end
     desc_out.delete();
     desc_armed = 0;
@@ -1221,6 +1356,10 @@ module dce_tb;
       lite_fall = now;
       lite_hold = lite_reset_request;
       lite_reset_request = 0;
+      base_kept = model_base;
+      lite_watch = 1'b1;
+      lite_bursts = 0;
+      lite_fall_cycle = cycle;
       model_lite_reset();
       view_en = '0;
       aw_queue.delete();
@@ -1601,14 +1740,12 @@ module dce_tb;
   endtask
 
   // armed error: kind 1 single, 2 double
-  task automatic arm(int target, int bit_a, int bit_b, bit flip_a, bit flip_b);
-    logic [31:0] value;
+  function automatic int flip_kind(int bit_a, int bit_b, bit flip_a, bit flip_b);
     payload_t payload;
     payload_t decoded;
     codeword_t word;
     bit corrected;
     bit uncorrectable;
-    int kind;
     payload = {$urandom(), $urandom()};
     word = secded_encode(payload);
     if (flip_a)
@@ -1616,9 +1753,19 @@ module dce_tb;
     if (flip_b)
       word[bit_b] = ~word[bit_b];
     secded_decode(word, decoded, corrected, uncorrectable);
-    kind = uncorrectable ? 2 : (corrected ? 1 : 0);
-    value = 32'h8000_0000 | (32'(target) << 20) | (32'(flip_b) << 17) | (32'(flip_a) << 16) | (32'(bit_b) << 8)
-          | 32'(bit_a);
+    return uncorrectable ? 2 : (corrected ? 1 : 0);
+  endfunction
+
+  function automatic logic [31:0] inject_value(int target, int bit_a, int bit_b, bit flip_a, bit flip_b);
+    return 32'h8000_0000 | (32'(target) << 20) | (32'(flip_b) << 17) | (32'(flip_a) << 16) | (32'(bit_b) << 8)
+           | 32'(bit_a);
+  endfunction
+
+  task automatic arm(int target, int bit_a, int bit_b, bit flip_a, bit flip_b);
+    logic [31:0] value;
+    int kind;
+    kind = flip_kind(bit_a, bit_b, flip_a, flip_b);
+    value = inject_value(target, bit_a, bit_b, flip_a, flip_b);
     write_reg(REG_ECC_INJECT, value);
     check_reg(REG_ECC_INJECT, value, 32'h8033_3F3F, "armed injection");
     if (target == 0)
@@ -1796,12 +1943,12 @@ module dce_tb;
       fail("the waiting-group case of the victim rule was not reached");
     ready_mode = READY_HIGH;
 
-    // view 3 waits with its first rows held while view 2 jumps to the last row pair
+    // view 3 without a descriptor
     send(2, 2, 44, 12);
     wait_sent();
     wait_idle();
-    if (rows_fetched[3] != 3)
-      fail($sformatf("view 3 fetched %0d rows before its first tile ran", rows_fetched[3]));
+    if (rows_fetched[3] != 0)
+      fail($sformatf("view 3 fetched %0d rows with no descriptor sent: expected none", rows_fetched[3]));
 
     latency_mode = LATENCY_RANDOM;
     latency_min = 2;
@@ -1930,13 +2077,15 @@ module dce_tb;
     final_checks("rst_n as a tile is taken");
   endtask
 
-  // lite_rst_n alone while a tile runs
+  // lite_rst_n alone while a tile runs, and while a mesh row streams
 
   task automatic run_reset_lite();
     logic [31:0] data;
     int read_id;
     int write_count;
-    watchdog_cycles = 30000;
+    int kept;
+    longint since;
+    watchdog_cycles = 40000;
     place_unit(1, 35, 0, 6);
     place_fold(3, 512, 16, 8);
     start_up(8'h0A);
@@ -1986,13 +2135,47 @@ module dce_tb;
     send(1, 1, 0, 110);
     wait_sent();
     final_checks("after lite_rst_n");
+
+    // lite_rst_n while row 0 streams, swept across the start of the burst of row 1
+    axi_latency_min = 2;
+    axi_latency_max = 2;
+    kept = 0;
+    set_enable(8'h00);
+    for (int delay = 30; delay <= 60; delay += 2) begin
+      core_reset_request = 8;
+      while (core_pin)
+        @(posedge clk);
+      while (!core_pin)
+        @(posedge clk);
+      wait_cycles(8);
+      write_reg(REG_MESH_BASE + 12'h4, 32'h1010_FC00);
+      since = cycle;
+      set_enable(8'h02);
+      send(1, 0, 0, 10);
+      send(1, 1, 0, 11);
+      while (row_read_cycle[1][0] < since)
+        @(posedge clk);
+      wait_cycles(delay);
+      lite_reset_request = 6;
+      while (lite_pin)
+        @(posedge lite_clk);
+      queue_model[1].delete();
+      while (!lite_pin)
+        @(posedge lite_clk);
+      wait_cycles(100);
+      while (bursts.size() > 0)
+        @(posedge clk);
+      kept += lite_bursts;
+    end
+    $display("reset_lite: %0d of 16 resets met a burst decided before them", kept);
+    final_checks("after lite_rst_n in a burst");
   endtask
 
-  // errors injected in queued descriptors, the tag snapshot and the view state
+  // errors injected in queued descriptors, the tag snapshot and the view state, also while they are written
 
   task automatic run_ecc();
     int deadline;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 60000;
     place_unit(0, 3, 0, 6);
     place_fold(1, 512, 16, 8);
     place_fold(5, 768, 24, 8);
@@ -2063,6 +2246,176 @@ module dce_tb;
     send(1, 0, 0, deadline + 11);
     wait_sent();
     final_checks("frame start after saved errors");
+
+    // arms that land while the codewords of their target are being written, each pattern unlike the last
+    stream_views = '{2, 3, 4, 6};
+    foreach (stream_views[i]) begin
+      place_unit(stream_views[i], 0, 24 * i, 0);
+      stream_next[stream_views[i]] = 1;
+    end
+    set_enable(8'h5C);
+    foreach (stream_views[i])
+      send(stream_views[i], 0, 0, int'(tile_clock_now()) + 10 + i);
+    wait_sent();
+    final_checks("stream views loaded");
+
+    // the first arm follows a cleared pattern, as after reset
+    write_reg(REG_ECC_INJECT, 32'd0);
+    stream_errors = 1'b1;
+    inject_in_stream(10, 0, 1'b1, 1'b0);
+    inject_in_stream(61, 62, 1'b1, 1'b1);
+    inject_in_stream(24, 0, 1'b1, 1'b0);
+    inject_in_stream(5, 40, 1'b1, 1'b1);
+    inject_in_stream(33, 0, 1'b1, 1'b0);
+    stream_errors = 1'b0;
+    inject_at_save(2, 3, 7, 51, 1'b1, 1'b1);
+    for (int k = 3; k <= 8; k++)
+      inject_at_state_save(4, 6, 20 + k, k);
+    final_checks("arms landing while codewords are written");
+  endtask
+
+  task automatic read_ecc_counts(output logic [31:0] corr, output logic [31:0] uncorr);
+    read_reg(REG_ECC_CORR, corr);
+    read_reg(REG_ECC_UNCORR, uncorr);
+  endtask
+
+  task automatic check_ecc_rise(string what, logic [31:0] corr, logic [31:0] uncorr, int kind);
+    logic [31:0] corr_now;
+    logic [31:0] uncorr_now;
+    check_reg(REG_ECC_INJECT, 32'd0, 32'h8000_0000, {what, ", ARMED"});
+    read_ecc_counts(corr_now, uncorr_now);
+    if (corr_now - corr != 32'(kind == 1) || uncorr_now - uncorr != 32'(kind == 2))
+      fail($sformatf("%s: ECC_CORR_COUNT rose by %0d and ECC_UNCORR_COUNT by %0d, expected %0d and %0d", what,
+                     corr_now - corr, uncorr_now - uncorr, kind == 1, kind == 2));
+  endtask
+
+  // 16 descriptors, four a view in raster order, one taken a cycle, with the arm landing among them;
+  // which of them takes the error is not known, so a double error shows as a tile that never runs
+  task automatic inject_in_stream(int bit_a, int bit_b, bit flip_a, bit flip_b);
+    logic [31:0] value;
+    logic [31:0] corr;
+    logic [31:0] uncorr;
+    longint accepted;
+    int kind;
+    int deadline;
+    int count;
+    int quiet;
+    kind = flip_kind(bit_a, bit_b, flip_a, flip_b);
+    value = inject_value(2, bit_a, bit_b, flip_a, flip_b);
+    stream_what = $sformatf("ECC_INJECT %h written while descriptors streamed", value);
+    read_ecc_counts(corr, uncorr);
+    stream_doubles = 0;
+
+    deadline = int'(tile_clock_now()) + 20;
+    for (int i = 0; i < 4; i++)
+      foreach (stream_views[j]) begin
+        int v;
+        v = stream_views[j];
+        send(v, stream_next[v] % TILES_X, stream_next[v] / TILES_X, deadline + 4 * i + j);
+        stream_next[v]++;
+      end
+    accepted = desc_accepted;
+    while (desc_accepted < accepted + 4)
+      @(posedge clk);
+    count = post_write(REG_ECC_INJECT, value, 4'hF);
+    if (kind == 1)
+      desc_corrected++;
+    if (kind == 2) begin
+      desc_uncorrectable++;
+      stream_doubles = 1;
+    end
+    wait_writes(count);
+    wait_sent();
+
+    // a discarded last descriptor of a view leaves its entry behind, so wait on the ports alone
+    quiet = 0;
+    while (quiet < 300) begin
+      @(posedge clk);
+      if (desc_out.size() == 0 && !desc_valid && !in_tile && !coord_valid && bursts.size() == 0 && reads.size() == 0
+          && refills.size() == 0)
+        quiet++;
+      else
+        quiet = 0;
+    end
+    foreach (stream_views[j])
+      while (queue_model[stream_views[j]].size() > 0)
+        note_discard(stream_views[j], queue_model[stream_views[j]].pop_front());
+
+    check_ecc_rise(stream_what, corr, uncorr, kind);
+    if (stream_doubles > 0)
+      fail($sformatf("%s: every tile of the stream ran, expected one of them discarded", stream_what));
+  endtask
+
+  // a single error in the view state after a cleared pattern, armed k groups before the end of a tile of view_out;
+  // it may land after that save and go to the next, so both views are restored before the counts are read
+  task automatic inject_at_state_save(int view_out, int view_in, int bit_a, int k);
+    logic [31:0] value;
+    logic [31:0] corr;
+    logic [31:0] uncorr;
+    int deadline;
+    int count;
+    int tiles_out;
+    int tiles_in;
+    write_reg(REG_ECC_INJECT, 32'd0);
+    value = inject_value(1, bit_a, 0, 1'b1, 1'b0);
+    read_ecc_counts(corr, uncorr);
+
+    tiles_out = view_tiles[view_out];
+    tiles_in = view_tiles[view_in];
+    deadline = int'(tile_clock_now()) + 20;
+    send(view_out, stream_next[view_out] % TILES_X, stream_next[view_out] / TILES_X, deadline);
+    send(view_in, stream_next[view_in] % TILES_X, stream_next[view_in] / TILES_X, deadline + 1);
+    stream_next[view_out]++;
+    stream_next[view_in]++;
+    wait_view_tile(view_out, tiles_out + 1, GROUPS - k);
+    count = post_write(REG_ECC_INJECT, value, 4'hF);
+    cache.state_armed = 1;
+    wait_writes(count);
+    wait_view_tile(view_in, tiles_in + 1);
+    send(view_out, stream_next[view_out] % TILES_X, stream_next[view_out] / TILES_X, deadline + 2);
+    send(view_in, stream_next[view_in] % TILES_X, stream_next[view_in] / TILES_X, deadline + 3);
+    stream_next[view_out]++;
+    stream_next[view_in]++;
+    wait_sent();
+    wait_idle();
+    check_ecc_rise($sformatf("ECC_INJECT %h written %0d groups before the end of a tile of view %0d", value, k,
+                             view_out), corr, uncorr, 1);
+  endtask
+
+  // the arm lands in the chain shifts of the save of view_out, which the next tile of view_out restores
+  task automatic inject_at_save(int view_out, int view_in, int bit_a, int bit_b, bit flip_a, bit flip_b);
+    logic [31:0] value;
+    logic [31:0] corr;
+    logic [31:0] uncorr;
+    int kind;
+    int deadline;
+    int count;
+    int tiles_out;
+    int tiles_in;
+    kind = flip_kind(bit_a, bit_b, flip_a, flip_b);
+    value = inject_value(0, bit_a, bit_b, flip_a, flip_b);
+    read_ecc_counts(corr, uncorr);
+
+    tiles_out = view_tiles[view_out];
+    tiles_in = view_tiles[view_in];
+    deadline = int'(tile_clock_now()) + 20;
+    send(view_out, stream_next[view_out] % TILES_X, stream_next[view_out] / TILES_X, deadline);
+    send(view_in, stream_next[view_in] % TILES_X, stream_next[view_in] / TILES_X, deadline + 1);
+    stream_next[view_out]++;
+    stream_next[view_in]++;
+    wait_view_tile(view_out, tiles_out + 1);
+    while (in_tile && tile_view == view_out)
+      @(posedge clk);
+    count = post_write(REG_ECC_INJECT, value, 4'hF);
+    cache.tag_armed = kind;
+    wait_writes(count);
+    wait_view_tile(view_in, tiles_in + 1);
+    send(view_out, stream_next[view_out] % TILES_X, stream_next[view_out] / TILES_X, deadline + 2);
+    stream_next[view_out]++;
+    wait_sent();
+    wait_idle();
+    check_ecc_rise($sformatf("ECC_INJECT %h written at the end of a tile of view %0d", value, view_out), corr, uncorr,
+                   kind);
   endtask
 
   // full queue, disabled views, bad descriptors, AXI errors, credits, the link and saturated counters
@@ -2425,7 +2778,8 @@ module dce_tb;
       fail($sformatf("view 6 ran %0d tiles, expected 17", view_tiles[6]));
   endtask
 
-  // a frame start held back by the view's own burst, kept through a disable of the view
+  // a frame start held back by the view's own burst, kept through a disable of the view, and first frames
+  // on rows read before their descriptors
 
   task automatic hold_next_burst(int view);
     axi_latency_min = 1500;
@@ -2441,7 +2795,25 @@ module dce_tb;
   endfunction
 
   task automatic run_restart();
-    watchdog_cycles = 20000;
+    int deadline;
+    longint since;
+    watchdog_cycles = 30000;
+
+    // view 0 enabled while MESH_BASE0 still holds its reset value, the base written after
+    place_unit(0, 64, 0, 0);
+    base_shift = 1;
+    frame_watch[0] = 1'b1;
+    wait_lite(8);
+    write_reg(REG_CTRL, 32'h01);
+    wait_cycles(400);
+    write_reg(REG_MESH_BASE, 32'h1000_0000);
+    send(0, 0, 0, 10);
+    send(0, 1, 0, 11);
+    wait_sent();
+    final_checks("first frame, CTRL written before MESH_BASE");
+    frame_watch[0] = 1'b0;
+    base_shift = 0;
+
     place_fold(7, 896, 56, 8);
     version_shift = 5;
     start_up(8'h80);
@@ -2490,6 +2862,54 @@ module dce_tb;
     if (view_tiles[7] != 6 || mesh_version[7] != 2)
       fail($sformatf("view 7 ran %0d tiles on mesh version %0d, expected 6 tiles and version 2", view_tiles[7],
                      mesh_version[7]));
+
+    // view 1 enabled on its base, and its mesh rewritten in memory before the first descriptor
+    version_shift = 0;
+    base_shift = 1;
+    place_unit(1, 320, 0, 0);
+    frame_watch[1] = 1'b1;
+    write_reg(REG_MESH_BASE + 12'h4, 32'h1000_0000);
+    set_enable(8'h02);
+    wait_cycles(1000);
+    mesh_epoch++;
+    deadline = int'(tile_clock_now()) + 20;
+    send(1, 0, 0, deadline);
+    send(1, 1, 0, deadline + 1);
+    wait_sent();
+    final_checks("first frame after the mesh was rewritten");
+
+    // view 2 disabled while its next row waits on the address channel, moved and enabled again
+    place_unit(2, 576, 0, 0);
+    frame_watch[2] = 1'b1;
+    write_reg(REG_MESH_BASE + 12'h8, 32'h1000_0000);
+    since = cycle;
+    set_enable(8'h04);
+    deadline = int'(tile_clock_now()) + 20;
+    send(2, 0, 0, deadline);
+    send(2, 3, 0, deadline + 1);
+    while (row_read_cycle[2][0] < since)
+      @(posedge clk);
+    axi_block = 1'b1;
+    wait_cycles(60);
+    set_enable(8'h00);
+    if (!ar_hold)
+      fail("bench: no row address of view 2 waited on axi_arready when the view was disabled");
+    queue_model[2].delete();
+    axi_block = 1'b0;
+    for (int i = 0; i < 6; i++)
+      send(2, 5 + i, 0, deadline + 2 + i);
+    wait_sent();
+    while (bursts.size() > 0)
+      @(posedge clk);
+    write_reg(REG_MESH_BASE + 12'h8, 32'h1800_0000);
+    set_enable(8'h04);
+    wait_cycles(40);
+    send(2, 0, 0, deadline + 10);
+    send(2, 4, 0, deadline + 11);
+    wait_sent();
+    final_checks("first frame after a disable, a new MESH_BASE and an enable");
+    if (view_tiles[2] != 2)
+      fail($sformatf("view 2 ran %0d tiles, expected 2", view_tiles[2]));
   endtask
 
   // run selection
@@ -2585,7 +3005,12 @@ module dce_tb;
     ar_edge = -1;
     b_hold = 1'b0;
     r_hold = 1'b0;
+    lite_watch = 1'b0;
+    lite_bursts = 0;
+    stream_errors = 1'b0;
+    stream_doubles = 0;
     for (int v = 0; v < VIEWS; v++) begin
+      frame_watch[v] = 1'b0;
       warp_kind[v] = WARP_UNIT;
       warp_x0[v] = 0;
       warp_y0[v] = 0;
@@ -2605,6 +3030,8 @@ module dce_tb;
     void'($urandom(seed));
     warp_seed = seed * 7919;
     version_shift = 0;
+    base_shift = 0;
+    mesh_epoch = 0;
     check_code();
 
     case (test_name)
