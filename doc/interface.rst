@@ -101,7 +101,7 @@ Register slave
 
 The register slave is AXI4-Lite with a 12-bit address and 32-bit data, on ``lite_clk``. The ports are ``lite_awvalid``, ``lite_awready``, ``lite_awaddr[11:0]``, ``lite_wvalid``, ``lite_wready``, ``lite_wdata[31:0]``, ``lite_wstrb[3:0]``, ``lite_bvalid``, ``lite_bready``, ``lite_bresp[1:0]``, ``lite_arvalid``, ``lite_arready``, ``lite_araddr[11:0]``, ``lite_rvalid``, ``lite_rready``, ``lite_rdata[31:0]`` and ``lite_rresp[1:0]``, with the meaning that AXI4-Lite gives them. ``lite_irq`` is high while any enabled interrupt status bit is set.
 
-The slave accepts the address and data of a write independently, and responds once it holds both. It accepts a new read address while the previous read data waits for ``lite_rready``, and a new write while the previous response waits for ``lite_bready``, so back-to-back transfers run at one a cycle. Every response is OKAY. Byte strobes are honoured on read-write registers.
+The slave accepts the address and data of a write independently, and responds once it holds both. It accepts a new read address while the previous read data waits for ``lite_rready``, and a new write while the previous response waits for ``lite_bready``, so back-to-back transfers run at one a cycle. Every response is OKAY. Byte strobes are honoured on read-write and write-one-to-clear registers.
 
 Descriptor format
 -----------------
@@ -116,7 +116,7 @@ Bits    Field        Meaning
 63:30   reserved     Must be zero
 ======= ============ ===============================================================
 
-A descriptor with a reserved bit set, ``tile_x`` above 19 or ``tile_y`` above 44 is accepted and discarded, and counts in ``DESC_ERR_COUNT``. A descriptor for a view whose ``VIEW_EN`` bit is clear is accepted and discarded, and counts in ``DESC_DROP_COUNT``. Any other descriptor is written to its view's queue, which holds 30. Ahead of the queues is an input buffer of three descriptors, written in order of arrival. A descriptor waits at the head of the buffer while its view is enabled and its queue is full, and for at most two cycles while a save writes the state memory. ``desc_ready`` is low while the buffer holds three descriptors and while the ``clk`` domain is in reset. With no tile taken, 33 descriptors of one enabled view are therefore accepted, and a full queue of one enabled view holds back descriptors of every view behind it. The source must not send a view more descriptors than its queue holds.
+A descriptor with a reserved bit set, ``tile_x`` above 19 or ``tile_y`` above 44 is accepted and discarded, and counts in ``DESC_ERR_COUNT`` alone, whether or not its view is enabled. A descriptor for a view whose ``VIEW_EN`` bit is clear is accepted and discarded, and counts in ``DESC_DROP_COUNT``. Any other descriptor is written to its view's queue, which holds 30. Ahead of the queues is an input buffer of three descriptors, written in order of arrival. A descriptor waits at the head of the buffer while its view is enabled and its queue is full, and for at most two cycles while a save writes the state memory. ``desc_ready`` is low while the ``clk`` domain is in reset and while the buffer holds three descriptors. While the buffer holds two, ``desc_ready`` is high in at most every second cycle. With no tile taken, 33 descriptors of one enabled view are therefore accepted, and a full queue of one enabled view holds back descriptors of every view behind it. The source must not send a view more descriptors than its queue holds.
 
 Descriptors of one view must come in raster order within a frame. The tile (0, 0) starts a frame of its view.
 
@@ -125,7 +125,7 @@ Mesh format
 
 A view's mesh has 46 rows of 81 points. A point is a 32-bit word holding the source position of the output pixel at (16 column, 16 row), with x in bits 15:0 and y in bits 31:16, each a signed s11.4 number. Row r of view v starts at byte address ``MESH_BASE[v]`` + 512 r and holds the points in column order, two to a 64-bit beat with the even column in bits 31:0. Beat 40 carries point 80 in bits 31:0 and an ignored word in bits 63:32. A row is fetched as one burst of 41 beats, so a row never crosses a 4 KB boundary.
 
-The block keeps three mesh rows of each view. A row is fetched once for each frame of its view, in increasing row order, and only after the tiles that used the row it replaces have been sent.
+The block keeps three mesh rows of each view. A row is fetched once for each frame of its view, in increasing row order, and only after the tiles that use the row it replaces have read it.
 
 Coordinates
 -----------
@@ -175,8 +175,8 @@ A group hits a busy line of the running view        The group leaves; the resamp
 A swap back to a view whose refill is in flight     The restored entry is valid if its owner is still the view; the
                                                     group hits the busy line and the resampler waits for the refill
 A group is stalled while the next tile is decided   The decision stands; the stall only delays the swap
-A descriptor arrives while a save writes the state  The save has the write port; the descriptor waits in the input
-memory                                              register with ``desc_ready`` low, at most two cycles
+A descriptor arrives while a save writes the state  The save has the write port; the descriptor at the head of the
+memory                                              input buffer waits at most two cycles
 A head descriptor is read while a restore reads     The restore has the read port; the head read follows
 A register is written and read in one cycle         The read returns the value before the write
 Two views have the same deadline key                The lower view number wins
@@ -198,7 +198,7 @@ A free-running 16-bit tile clock counts one tick every 256 cycles of ``clk`` fro
 Context swap
 ------------
 
-When the picked view differs from the running one, the running view's context is saved and the picked view's restored. The context is the tag and valid bit of every line, and the view state (the line-buffer pointer). The ``owner`` and ``busy`` states and the pseudo-LRU trees are not swapped. The gap at the coordinate port from the last group of the outgoing tile to the first group of the incoming one is at most 56 cycles when the outgoing view has no refill in flight and ``coord_ready`` is high, and the swap never waits for a refill.
+When the picked view differs from the running one, the running view's context is saved and the picked view's restored. The context is the tag and valid bit of every line, and the view state (the line-buffer pointer). The ``owner`` and ``busy`` states and the pseudo-LRU trees are not swapped. The gap at the coordinate port from the last group of the outgoing tile to the first group of the incoming one is at most 56 cycles when the outgoing view has no refill in flight, ``coord_ready`` is high and a credit is held for each block that the incoming first group misses. The swap itself never waits for a refill.
 
 An entry is restored valid only if it was saved valid and the line's owner is still the incoming view. A view that has not been saved since ``rst_n``, or whose incoming tile starts a frame, is restored with every entry invalid and its line-buffer pointer at zero, and neither memory is read for it, so such a restore raises no error event. Every completed restore counts in ``SWAP_COUNT``, the first after ``rst_n`` included. At the first tile of a frame, every valid bit of the view is cleared before its first lookup, whether its context was restored or kept, so no block of the previous frame is reused.
 
@@ -222,20 +222,20 @@ The mesh memories hold raw points with no check bits, since a 64-bit beat fills 
 Registers
 ---------
 
-Addresses are byte addresses on the register slave. Unlisted addresses read as zero and ignore writes. Counters are 16 bits and saturate unless marked as wrapping, and are cleared by ``rst_n``.
+Addresses are byte addresses on the register slave. The low two address bits are ignored, so any byte address of a register selects it. Unlisted addresses read as zero and ignore writes. Counters are 16 bits and saturate unless marked as wrapping, and are cleared by ``rst_n``. A write takes effect in the ``clk`` domain by the second ``clk`` cycle after its write response. A descriptor transferred from that cycle on is handled with the new ``VIEW_EN`` bits, and an armed ``ECC_INJECT`` applies at the latest to the next codeword of its target written from that cycle on.
 
 ======= ===================== ==== ===============================================================
 Address Name                  Type Fields
 ======= ===================== ==== ===============================================================
 0x000   ``CTRL``              RW   7:0 ``VIEW_EN``, one bit a view
-0x004   ``STATUS``            RO   7:0 ``SAVED``; 15:8 ``QUEUED`` (queue not empty); 18:16 ``VIEW``
-                                   (running view); 19 ``RUNNING``; 23:20 ``CREDITS``; 24 ``CORE_RESET``
+0x004   ``STATUS``            RO   7:0 ``SAVED``; 15:8 ``QUEUED`` (queue not empty); 18:16 ``VIEW``;
+                                   19 ``RUNNING``; 23:20 ``CREDITS``; 24 ``CORE_RESET``
 0x008   ``IRQ_STATUS``        W1C  0 ``ECC_CORR``; 1 ``ECC_UNCORR``; 2 ``AXI_ERR``; 3 ``LINK_ERR``;
                                    4 ``DESC_ERR``; 5 ``DESC_DROP``
 0x00C   ``IRQ_ENABLE``        RW   Bits as ``IRQ_STATUS``
 0x010   ``ECC_INJECT``        RW   5:0 ``BIT_A``; 13:8 ``BIT_B``; 16 ``FLIP_A``; 17 ``FLIP_B``;
                                    21:20 ``TARGET`` (0 tag snapshot, 1 view state, 2 descriptor
-                                   queue); 31 ``ARMED``
+                                   queue, 3 reserved); 31 ``ARMED``
 0x014   ``TILE_CLOCK``        RO   15:0 tile clock
 0x020   ``ECC_CORR_COUNT``    RO   15:0
 0x024   ``ECC_UNCORR_COUNT``  RO   15:0
@@ -251,13 +251,17 @@ to      ``MESH_BASE7``             (view v at 0x100 + 4v)
 0x11C
 ======= ===================== ==== ===============================================================
 
-Writing ``ECC_INJECT`` with ``ARMED`` set flips codeword bit ``BIT_A`` (if ``FLIP_A``) and bit ``BIT_B`` (if ``FLIP_B``) in the next codeword written to ``TARGET``, and then clears ``ARMED``. An interrupt status bit is set by each event of its kind and cleared by writing one to it. An event in the cycle of the clearing write leaves the bit set. ``lite_irq`` is a register holding the OR of the ``IRQ_STATUS`` bits whose ``IRQ_ENABLE`` bits are set. ``CORE_RESET`` reads as one while the ``clk`` domain is in reset. The ``SAVED`` bits are set when a view's context is saved and cleared by ``rst_n``. A burst whose response includes SLVERR or DECERR counts once in ``AXI_ERR_COUNT``, and its row is used as returned.
+``RUNNING`` is one while the interpolator holds groups of a tile. ``VIEW`` is the view of the tile being issued and keeps its value after that tile. ``CORE_RESET`` reads as one while the ``clk`` domain is in reset. The ``SAVED`` bits are set when a view's context is saved and cleared by ``rst_n``. ``TILE_COUNT`` counts each tile when the interpolator takes it. A burst whose response includes SLVERR or DECERR counts once in ``AXI_ERR_COUNT``, and its row is used as returned.
+
+Writing ``ECC_INJECT`` with ``ARMED`` set flips codeword bit ``BIT_A`` (if ``FLIP_A``) and bit ``BIT_B`` (if ``FLIP_B``) in the next codeword written to ``TARGET``, and then clears ``ARMED``. A bit named by both is flipped once. With ``TARGET`` 3 nothing is injected and ``ARMED`` stays set.
+
+An interrupt status bit is set by each event of its kind and cleared by writing one to it. An event in the cycle of the clearing write leaves the bit set. ``lite_irq`` is a register holding the OR of the ``IRQ_STATUS`` bits whose ``IRQ_ENABLE`` bits are set.
 
 Resets
 ------
 
 Both resets are active low and may be asserted at any time. Each is taken through two flip-flops of its own domain, so that assertion and release both act on a clock edge, two cycles after the pin changes. Hold each reset for at least four cycles of its clock. While a domain is in reset, no port of that domain accepts a transfer: ``desc_ready``, ``axi_rready``, ``axi_arvalid``, ``coord_valid`` and ``miss_valid`` are low during ``rst_n``, and ``lite_awready``, ``lite_wready``, ``lite_arready``, ``lite_bvalid``, ``lite_rvalid`` and ``lite_irq`` are low during ``lite_rst_n``.
 
-``rst_n`` alone clears the whole ``clk`` domain: queues, mesh windows, tags, ``busy`` and ``owner`` states, credits (back to eight), the ``SAVED`` bits, the tile clock and every counter. The registers of the ``lite_clk`` domain keep their values, and no interrupt status bit is set by the reset. The top resets the fetch unit's request queue and this master's port of the AXI interconnect with ``rst_n``, so no credit or read beat from before the reset arrives after it. Every port of the ``clk`` domain accepts a transfer in the first cycle after ``rst_n`` has taken effect and ended.
+``rst_n`` alone clears the whole ``clk`` domain: queues, mesh windows, tags, ``busy`` and ``owner`` states, credits (back to eight), the ``SAVED`` bits, the tile clock and every counter. The registers of the ``lite_clk`` domain keep their values, and no interrupt status bit is set by the reset. The next descriptor of a view may then be any tile of its frame, and the view's mesh rows are fetched again from row 0. The top resets the fetch unit's request queue and this master's port of the AXI interconnect with ``rst_n``, so no credit or read beat from before the reset arrives after it. Every port of the ``clk`` domain accepts a transfer in the first cycle after ``rst_n`` has taken effect and ended.
 
 ``lite_rst_n`` alone clears the registers, so every ``VIEW_EN`` bit is clear. The core finishes the tile that is running and chooses no further tile until a view is enabled again. Descriptors that arrive meanwhile are dropped and counted, since every view is disabled. The register slave accepts a transfer in the first ``lite_clk`` cycle after the reset ends.

@@ -86,9 +86,9 @@ The line-buffer pointer of the running view lives in ``dce_coord_out``. A group 
 Descriptor queues and scheduling
 --------------------------------
 
-A descriptor is taken into the ingress input register when ``desc_valid`` and ``desc_ready`` are both high. A descriptor with a reserved bit set or a tile outside the frame is discarded and counted as ``ev_desc_err``. One for a view whose ``VIEW_EN`` bit is clear is discarded and counted as ``ev_desc_drop``. Any other descriptor is encoded and written to row ``tail`` of its view's queue in the state memory, at address view x 32 + ``tail``. Each view's queue is a ring of rows 0 to 29 with its own head pointer and count in flip-flops. The head descriptor is held decoded in a register, loaded from the input register when the queue was empty and otherwise read from the state memory after each pop.
+A descriptor transferred at the port is registered and then written to the ingress input buffer of three entries, in order of arrival. The descriptor at the head of the buffer is checked. One with a reserved bit set or a tile outside the frame is discarded and counted as ``ev_desc_err``. One for a view whose ``VIEW_EN`` bit is clear is discarded and counted as ``ev_desc_drop``. Any other descriptor is encoded and written to row ``tail`` of its view's queue in the state memory, at address view x 32 + ``tail``. Each view's queue is a ring of rows 0 to 29 with its own head pointer and count in flip-flops. The head descriptor of each view is held decoded in a register. It is always read from the state memory, also for a descriptor that enters an empty queue. A head read whose word has a double error discards the descriptor and reads the next one.
 
-``desc_ready`` is low while the input register holds a descriptor for an enabled view whose queue holds 30, while a save has the state memory's write port (two cycles at most), and while ``rst_n`` is in effect. When a ``VIEW_EN`` bit falls, ingress empties that view's queue in the next cycle. A tile of the view that has already been taken, including one waiting in the next-tile slot, completes. A head read whose word has a double error discards the descriptor and reads the next one.
+The head of the input buffer waits while its view is enabled and its queue holds 30, and while a save has the state memory's write port. The ``desc_ready`` register is set a cycle ahead and keeps room for a transfer still in the port register. The Interface, section Descriptor format, gives when ``desc_ready`` is high. When a ``VIEW_EN`` bit falls, ingress empties that view's queue in the next cycle. A tile of the view that has already been taken, including one waiting in the next-tile slot, completes.
 
 The tile clock is a 16-bit counter that advances once every 256 cycles of ``clk`` from the end of ``rst_n``. A view is eligible when its ``VIEW_EN`` bit is set, its head register holds a descriptor, and the fetch unit holds its mesh rows ``tile_y`` and ``tile_y`` + 1. The key of a view is the signed 16-bit value of ``deadline - tile_clock``, and the smallest key wins, so an overdue view goes first. Equal keys go to the lower view number. The eight keys are compared in a registered tree, and ``pick_valid`` falls in the cycle after a take until the pick has been recomputed with the new heads.
 
@@ -309,7 +309,7 @@ Placed at ss with ideal clocks and placement parasitics, the worst setup slack t
 Changes after the freeze
 ------------------------
 
-The RTL was frozen at 01be9e9. Every later change and the report figure that is its reason are listed here. Only the R18 change alters what is seen at the ports, and only after a view is disabled while its own burst is outstanding.
+The RTL was frozen at 01be9e9. Every later change and the report figure that is its reason are listed here. The R18 change and the last three alter what is seen at the ports. The R18 change acts only after a view is disabled while its own burst is outstanding.
 
 .. list-table::
    :header-rows: 1
@@ -342,6 +342,15 @@ The RTL was frozen at 01be9e9. Every later change and the report figure that is 
    * - ``dce_interp``
      - Each lane registers a group count, and its pixel index is the count times ``LANES`` plus the lane
      - Same check: the low bits of the registered pixel index equal the lane number at four lanes and were removed as constants.
+   * - ``dce_mesh_fetch``, ``dce_scheduler``
+     - A view fetches mesh rows only while its head descriptor or a taken tile wants them (``need_valid``). A disabled view's window is not fresh, so its next tile (0, 0) restarts its rows.
+     - Rows 0 to 2 were read at the enable, before any descriptor, and rows read before a disable served the next frame: a frame's tile (0, 0) was computed from rows of a cleared or an old ``MESH_BASE``. Bench run test=restart fails on the RTL before the change.
+   * - ``dce_mesh_fetch``
+     - A burst starts only while the view's ``VIEW_EN`` bit is set, and takes ``MESH_BASE`` when it starts
+     - ``lite_rst_n`` clears both on one ``lite_clk`` edge, two registers before the start decision and two cycles before the address load, so a burst started after the reset from base 0. Bench run test=reset_lite fails on the RTL before the change.
+   * - ``dce_regs``
+     - The decoded ``ECC_INJECT`` pattern loads on the same ``lite_clk`` edge as its fields and ``ARMED``
+     - The pattern followed one ``lite_clk`` edge later, so an injection in the two ``clk`` cycles after the write applied the previous pattern. Bench run test=ecc fails on the RTL before the change.
 
 The fetch unit keeps a frame restart that the view's own burst holds back (R18). A restart is requested while the head descriptor of a view is tile (0, 0) and no taken tile of the view waits for ``preload_done``. It is carried out at once unless a burst of the view is outstanding. It is then kept in a flag of the view until that burst ends, whatever the queue does meanwhile, including being emptied when the view is disabled. From the request to the restart the view holds no mesh rows, so no tile of the view is picked and no burst is started for it. A tile (0, 0) that is discarded before it reaches the head of its queue requests no restart, so the rule of the Interface that a view enabled again starts with tile (0, 0) still holds. Bench run test=restart covers the change.
 
