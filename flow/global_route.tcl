@@ -55,10 +55,10 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
 detailed_placement
 
-# The last incremental route can end congested where its own iterations find no way out (a0-make-7: GRT-0116 after 38
-# buffers and 155 resizes), so the guides are made once more by a full route, which stops the stage on any overflow.
-global_route -end_incremental -allow_congestion
-global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_final.rpt -verbose
+# The last incremental route may end with a few congested gcells (a0-make-7: GRT-0116 after 38 buffers and 155
+# resizes), which detailed routing clears. A full route instead cleared them by sending about 1,000 nets up to 450 um
+# round the tag unit, which cost 0.95 ns of setup.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_final.rpt
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 estimate_parasitics -global_routing
