@@ -12,17 +12,20 @@ The first try stopped at the end of the global route stage, in the last incremen
     [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
     [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
-The first incremental route of the stage, after 1,630 buffers and 6,300 resizes, had ended without overflow, and the full route at the start of the stage had cleared its overflow in 17 extra iterations. The incremental route keeps the guides of every net it does not rip up, so it has fewer ways round a congested gcell than a full route. The stage now ends its last incremental route with congestion allowed and then makes every guide again with a full route of 30 congestion iterations, which stops the stage on any overflow (639cbc5). The second try's full route left no overflow (met1 39.2%, met2 34.8%, met3 28.3%, met4 20.3% of resources), in 1 minute 51 seconds.
+The first incremental route of the stage, after 1,630 buffers and 6,300 resizes, had ended without overflow. The second try ended the last incremental route with congestion allowed and then made every guide again with a full route of 30 congestion iterations (639cbc5). The full route left no overflow, but the stage read setup -0.954 ns (TNS -228.9) and hold -0.054 ns at ss. Its worst paths (scratch session on the stage's database) ran from the tag snapshot chain's ``u_tags/chain_out[31]`` into the stall term at the tag unit's clock gate enables, through ``u_tags/_32646_`` (nor2_8, 0.206 pF on one load, 0.95 ns), whose net ``u_tags/_08850_`` joins two pins 162 um apart on one row and had guides reaching 334 um north of them. Detailed routing was started on that database and stopped after 10 minutes.
+
+The third try (51197b7) keeps the incremental route's guides and its congestion: 8 gcells with an overflow of one track each, all horizontal, in the tag unit. The stage reads setup -0.001 ns (TNS -0.001) and hold +0.056 ns at ss, and ``u_tags/_08850_`` keeps guides within its pins' row. Both databases have about as many nets whose guides reach beyond their pins' box (more than 20, 100 and 200 um: 1,046, 349 and 113 after the full route, 1,178, 345 and 73 after the incremental one, counted by a scratch script over every signal net), so the full route did not detour more nets, but it detoured nets of the critical paths that the repairs before it had been made for. Detailed routing is left to clear the 8 gcells.
 
 ========================================= ===================== =====================
 Stage (ss, func)                           a0-make-7             a0-make-1 (RTL af8651a)
 ========================================= ===================== =====================
-synth, floorplan to place, s               64, 159, 128          70, 21, 208, 197
+synth, s                                   64                    70
+floorplan, pins, pdn, s                    16                    21
+global placement, s                        142                   208
+place, s                                   128                   197
 cts: setup, hold, ns                       +0.028, +0.061        +0.034, +0.068
-global_route: setup (TNS), hold, ns        -0.954 (-228.9),      +0.014, +0.118
-                                           -0.054
-global_route: time, s                      2,056                 1,985
+cts and hold repair, s                     164, 28               195, 36
+global_route: setup, hold, ns              -0.001, +0.056        +0.014, +0.118
+global_route, s                            1,801                 1,985
 cell area without taps, um2                763,692               not kept
 ========================================= ===================== =====================
-
-The slack after the stage is far below a0-make-1's. Its worst paths (scratch session on the stage's database, global-route parasitics) run from the tag snapshot chain's ``u_tags/chain_out[31]`` through seven buffers that repair_design put on its long wire (2.6 ns) and through ``u_tags/_32646_`` (nor2_8, 0.206 pF on one load, 0.95 ns) into the stall term at the tag unit's clock gate enables, the path class that the ECO round repairs after detailed routing (a0-route-7: -0.778 ns before it, +0.010 ns after its first session). Detailed routing was started on this database.
