@@ -29,3 +29,8 @@ global_route: setup, hold, ns              -0.001, +0.056        +0.014, +0.118
 global_route, s                            1,801                 1,985
 cell area without taps, um2                763,692               not kept
 ========================================= ===================== =====================
+
+Checks on the global-route database
+-----------------------------------
+
+Sign-off's checks that read the netlist were run on a copy of the third try's global-route database, given as the final database of a scratch folder (``-D flow=FOLDER``, with the stage's synthesized netlist and views): structure, equiv, rtl and crossings passed (7, 6, 6 and 2 items), and so did gatesim, every bench run on the synthesized and the placed netlists from three random starts and from all ones (24 of 24). So the new RTL's registers (``burst_base`` among them) all have partners and are proved equal to the netlist's. These are previews, not the final database's results.
