@@ -14,7 +14,12 @@ The first try stopped at the end of the global route stage, in the last incremen
 
 The first incremental route of the stage, after 1,630 buffers and 6,300 resizes, had ended without overflow. The second try ended the last incremental route with congestion allowed and then made every guide again with a full route of 30 congestion iterations (639cbc5). The full route left no overflow, but the stage read setup -0.954 ns (TNS -228.9) and hold -0.054 ns at ss. Its worst paths (scratch session on the stage's database) ran from the tag snapshot chain's ``u_tags/chain_out[31]`` into the stall term at the tag unit's clock gate enables, through ``u_tags/_32646_`` (nor2_8, 0.206 pF on one load, 0.95 ns), whose net ``u_tags/_08850_`` joins two pins 162 um apart on one row and had guides reaching 334 um north of them. Detailed routing was started on that database and stopped after 10 minutes.
 
-The third try (51197b7) keeps the incremental route's guides and its congestion: 8 gcells with an overflow of one track each, all horizontal, in the tag unit. The stage reads setup -0.001 ns (TNS -0.001) and hold +0.056 ns at ss, and ``u_tags/_08850_`` keeps guides within its pins' row. Both databases have about as many nets whose guides reach beyond their pins' box (more than 20, 100 and 200 um: 1,046, 349 and 113 after the full route, 1,178, 345 and 73 after the incremental one, counted by a scratch script over every signal net), so the full route did not detour more nets, but it detoured nets of the critical paths that the repairs before it had been made for. Detailed routing is left to clear the 8 gcells.
+The third try (51197b7) keeps the incremental route's guides and its congestion: 8 gcells with an overflow of one track each, all horizontal, in the tag unit. The stage reads setup -0.001 ns (TNS -0.001) and hold +0.056 ns at ss, and ``u_tags/_08850_`` keeps guides within its pins' row. Both databases have about as many nets whose guides reach beyond their pins' box (more than 20, 100 and 200 um: 1,046, 349 and 113 after the full route, 1,178, 345 and 73 after the incremental one, counted by a scratch script over every signal net), so the full route did not detour more nets, but it detoured nets of the critical paths that the repairs before it had been made for. Detailed routing cleared the 8 gcells: its count went from 79,639 violations after the first iteration to 0 at the end, with 322 nets over the antenna ratio for its own repair, close to a0-make-1's figures.
+
+ECO round
+---------
+
+The ECO round's extraction session (flow/eco_clocks.tcl) read the routed database at ss with the kit's max rules: setup -0.794 ns (TNS -144.748) and hold -0.320 ns, against a0-make-1's -0.778, -150.977 and -0.261. It found 61 clock pins over 0.140 ns at tt (2 gates split, 19 far buffers) and four clock nets over 0.70 ns at ss for the upper layers (``clk_port_clock`` 0.764, ``clknet_leaf_472_clk`` 0.809, ``clknet_4_0_0_clk_regs`` 1.059, ``clknet_5_10__leaf_clk_regs`` 0.948 ns). The repair session (flow/eco.tcl) estimated setup +0.031 ns and hold +0.050 ns after its repair, with the cell area at 764,997 um2 without taps or fill. The hold session at ff, which routes and repairs antennas and took about 3.6 hours in a0-route-7, was started at 07:38 UTC and stopped at the session's end, so the ECO round's stamp was not written and the round runs again from its start in the next session. Times and figures are from build/flow/logs/times.txt and build/flow/reports/eco/slack.txt.
 
 ========================================= ===================== =====================
 Stage (ss, func)                           a0-make-7             a0-make-1 (RTL af8651a)
@@ -28,9 +33,16 @@ cts and hold repair, s                     164, 28               195, 36
 global_route: setup, hold, ns              -0.001, +0.056        +0.014, +0.118
 global_route, s                            1,801                 1,985
 cell area without taps, um2                763,692               not kept
+detail_route: violations at the first      79,639 to 0; 322      79,940 to 0; 338
+iteration and at the end; antenna nets
+detail_route, s                            5,513                 8,481
+eco_clocks: setup, TNS, hold before, ns    -0.794, -144.748,     -0.778, -150.977,
+                                           -0.320                -0.261
+eco: setup and hold after repair, ns       +0.031, +0.050        +0.010, +0.071
+eco_clocks, eco, s                         126, 137              141, 139
 ========================================= ===================== =====================
 
 Checks on the global-route database
 -----------------------------------
 
-Sign-off's checks that read the netlist were run on a copy of the third try's global-route database, given as the final database of a scratch folder (``-D flow=FOLDER``, with the stage's synthesized netlist and views): structure, equiv, rtl and crossings passed (7, 6, 6 and 2 items), and so did gatesim, every bench run on the synthesized and the placed netlists from three random starts and from all ones (24 of 24). So the new RTL's registers (``burst_base`` among them) all have partners and are proved equal to the netlist's. These are previews, not the final database's results.
+Sign-off's checks that read the netlist were run on a copy of the third try's global-route database, given as the final database of a scratch folder (``-D flow=FOLDER``, with the stage's synthesized netlist and views): structure, equiv, rtl and crossings passed (7, 6, 6 and 2 items), and so did gatesim, every bench run on the synthesized netlist and on the global-route database's, from three random starts and from all ones (24 of 24). So the new RTL's registers (``burst_base`` among them) all have partners and are proved equal to the netlist's. These are previews, not the final database's results.
