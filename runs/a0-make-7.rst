@@ -12,9 +12,9 @@ The first try stopped at the end of the global route stage, in the last incremen
     [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
     [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
-The first incremental route of the stage, after 1,630 buffers and 6,300 resizes, had ended without overflow. The second try ended the last incremental route with congestion allowed and then made every guide again with a full route of 30 congestion iterations (639cbc5). The full route left no overflow, but the stage read setup -0.954 ns (TNS -228.9) and hold -0.054 ns at ss. Its worst paths (scratch session on the stage's database) ran from the tag snapshot chain's ``u_tags/chain_out[31]`` into the stall term at the tag unit's clock gate enables, through ``u_tags/_32646_`` (nor2_8, 0.206 pF on one load, 0.95 ns), whose net ``u_tags/_08850_`` joins two pins 162 um apart on one row and had guides reaching 334 um north of them. Detailed routing was started on that database and stopped after 10 minutes.
+The first incremental route of the stage, after 1,630 buffers and 6,300 resizes, had ended without overflow. The second try ended the last incremental route with congestion allowed and then made every guide again with a full route of 30 congestion iterations (639cbc5). The full route left no overflow, but the stage read setup -0.954 ns (TNS -228.9) and hold -0.054 ns at ss. Its worst paths (scratch session on the stage's database) ran from the tag snapshot chain's ``u_tags/chain_out[31]`` into the stall term at the tag unit's clock gate enables, through ``u_tags/_32646_`` (nor2_8, 0.206 pF on one load, 0.95 ns), whose net ``u_tags/_08850_`` joins two pins 162 um apart on one row and had guides reaching 334 um north of them. Detailed routing was started on that database and stopped after 10 minutes. The commit message of 51197b7 gives the third try's overflow as 8 gcells, a miscount of the report, which lists 16 overflows on 15 gcells.
 
-The third try (51197b7) keeps the incremental route's guides and its congestion: 8 gcells with an overflow of one track each, all horizontal, in the tag unit. The stage reads setup -0.001 ns (TNS -0.001) and hold +0.056 ns at ss, and ``u_tags/_08850_`` keeps guides within its pins' row. Both databases have about as many nets whose guides reach beyond their pins' box (more than 20, 100 and 200 um: 1,046, 349 and 113 after the full route, 1,178, 345 and 73 after the incremental one, counted by a scratch script over every signal net), so the full route did not detour more nets, but it detoured nets of the critical paths that the repairs before it had been made for. Detailed routing cleared the 8 gcells: its count went from 79,639 violations after the first iteration to 0 at the end, with 322 nets over the antenna ratio for its own repair, close to a0-make-1's figures.
+The third try (51197b7) keeps the incremental route's guides and its congestion: 15 gcells in the tag unit (x 2,270 to 2,670 um, y 731 to 1,270 um) with an overflow of one track, 11 horizontal and 5 vertical, one gcell in both directions. The stage reads setup -0.001 ns (TNS -0.001) and hold +0.056 ns at ss, and ``u_tags/_08850_`` keeps guides within its pins' row. Both databases have about as many nets whose guides reach beyond their pins' box (more than 20, 100 and 200 um: 1,046, 349 and 113 after the full route, 1,178, 345 and 73 after the incremental one, counted by a scratch script over every signal net), so the full route did not detour more nets, but it detoured nets of the critical paths that the repairs before it had been made for. Detailed routing cleared them: its count went from 79,639 violations after the first iteration to 0 at the end, with 322 nets over the antenna ratio for its own repair, close to a0-make-1's figures.
 
 ECO round
 ---------

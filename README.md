@@ -62,7 +62,7 @@ The project needs the sign-off command `signoff` (version 1.6), OpenROAD, OpenRO
 
 `make signoff` builds A0 to GDS (synthesis to detailed routing, the ECO, fix and patch rounds, and the final database), makes B0 from A0's final database (`make b0`, with its instance count printed), and runs sign-off on both configurations with the own checks: scan-flush, reset-x, check-clocks and check-outline with their bad cases on A0, check-clocks and check-outline on B0, check-b0-budgets and compare-clocks with their bad cases. It takes about 12 hours at 8 threads, more than one working session, so it finishes only where the build folder survives between sessions. No run of it as a whole has been made.
 
-Run a0-make-7 is `make final` on the current RTL from an empty build folder, at 8 threads (runs/a0-make-7.rst). Its global route stage keeps the last incremental route's few congested gcells (8, of one track each) for detailed routing, which ended with 0 violations after 5,513 s. On the routed database the ECO round's extraction read setup -0.794 ns and hold -0.320 ns at ss, and its repair session estimated +0.031 ns and +0.050 ns after the repair. Its hold session had not ended when the working session closed, so the next `make final` starts at the ECO round.
+Run a0-make-7 is `make final` on the current RTL from an empty build folder, at 8 threads (runs/a0-make-7.rst). Its global route stage keeps the last incremental route's few congested gcells (15, of one track each) for detailed routing, which ended with 0 violations after 5,513 s. On the routed database the ECO round's extraction read setup -0.794 ns and hold -0.320 ns at ss, and its repair session estimated +0.031 ns and +0.050 ns after the repair. Its hold session had not ended when the working session closed, so the next `make final` starts at the ECO round.
 
 The flow's last sign-off was made on a final database built from the fix round of run a0-make-6 (earlier RTL) without its patch round, and gave SIGNOFF FAIL: setup -0.374 ns at ss on 100 endpoints, 23 pins over the slew limit at ss, 6 clock pins over 150 ps at tt and one port register 0.503 ns from the clock mean, and 31 shorts left by the round's routing in the tag unit's east part, seen also by LVS and as 12 spacing errors by DRC; hold was met (+0.040 ns at ff), with no open net (runs/a0-make-6.rst). These are the classes that the patch round is written for, and it has not yet run on such a start.
 
