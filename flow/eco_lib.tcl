@@ -64,31 +64,72 @@ proc eco_place_and_rewire {block masters before} {
     return $touched
 }
 
-# detailed routing of the round's nets
-# The router can stop with DRT-1231 on a pin without an access point, on a net the round did not touch. The nets of
-# the pins it names lose their wires and the routing runs again, up to three times. The names are read from the
-# session's log, since the error itself carries only the message ID.
-proc eco_route {block drc_report} {
-    for {set attempt 1} {1} {incr attempt} {
-        if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
-            return
+# the size of the session's log, where it is a file, so that a stop is read from what the last attempt wrote
+proc log_offset {} {
+    if {[catch {file size [file readlink /proc/self/fd/1]} size]} {
+        return 0
+    }
+    return $size
+}
+
+# the nets that a stop of the router names in the session's log from the offset on: DRT-0206 by net, DRT-1231 by pin
+# (in a0-make-3's second try the whole log was read, so that a second stop cleared again the two nets of the first)
+proc stopped_nets {block message offset} {
+    if {[catch {file readlink /proc/self/fd/1} log]} {
+        error "$message, and the session's log, which names its nets, could not be found"
+    }
+    set channel [open $log]
+    seek $channel $offset
+    set text [read $channel]
+    close $channel
+    set nets [dict create]
+    if {[string match *DRT-0206* $message]} {
+        set names [concat [regexp -all -inline {checkConnectivity break, net (\S+)} $text] \
+            [regexp -all -inline -line {^Error: (\S+) \d+ pin not visited} $text]]
+        foreach {line name} $names {
+            set net [$block findNet $name]
+            if {$net ne "NULL"} {
+                dict set nets $name $net
+            }
         }
-        if {$attempt > 3 || ![string match *DRT-1231* $message] || [catch {file readlink /proc/self/fd/1} log]} {
-            error $message
-        }
-        set channel [open $log]
-        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [read $channel]]
-        close $channel
-        set cleared 0
-        foreach {line pin} $pins {
+    } else {
+        foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $text] {
             set slash [string last / $pin]
             set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
             if {$inst eq "NULL"} continue
             set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} continue
-            odb::dbWire_destroy [[$iterm getNet] getWire]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            dict set nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+    }
+    return [dict values $nets]
+}
+
+proc clear_wires {nets} {
+    set cleared 0
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
             incr cleared
         }
+    }
+    return $cleared
+}
+
+# detailed routing of the round's nets
+# The router can stop with DRT-1231 on a pin without an access point, on a net the round did not touch. The nets of
+# the pins it names lose their wires and the routing runs again, up to three times.
+proc eco_route {block drc_report} {
+    for {set attempt 1} {1} {incr attempt} {
+        flush stdout
+        set offset [log_offset]
+        if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+            return
+        }
+        if {$attempt > 3 || ![string match *DRT-1231* $message]} {
+            error $message
+        }
+        set cleared [clear_wires [stopped_nets $block $message $offset]]
         if {!$cleared} {
             error "$message, and no wire of the pins it names could be cleared"
         }

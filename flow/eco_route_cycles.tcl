@@ -93,58 +93,6 @@ proc violation_nets {block report clock_nets} {
     return [list $count [dict values $nets]]
 }
 
-# the size of the session's log, where it is a file, so that a stop is read from what the last attempt wrote
-proc log_offset {} {
-    if {[catch {file size [file readlink /proc/self/fd/1]} size]} {
-        return 0
-    }
-    return $size
-}
-
-# the nets that a stop of the router names in the session's log from the offset on: DRT-0206 by net, DRT-1231 by pin
-# (in a0-make-3's second try the whole log was read, so that a second stop cleared again the two nets of the first)
-proc stopped_nets {block message offset} {
-    if {[catch {file readlink /proc/self/fd/1} log]} {
-        error "$message, and the session's log, which names its nets, could not be found"
-    }
-    set channel [open $log]
-    seek $channel $offset
-    set text [read $channel]
-    close $channel
-    set nets [dict create]
-    if {[string match *DRT-0206* $message]} {
-        set names [concat [regexp -all -inline {checkConnectivity break, net (\S+)} $text] \
-            [regexp -all -inline -line {^Error: (\S+) \d+ pin not visited} $text]]
-        foreach {line name} $names {
-            set net [$block findNet $name]
-            if {$net ne "NULL"} {
-                dict set nets $name $net
-            }
-        }
-    } else {
-        foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $text] {
-            set slash [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-            if {$inst eq "NULL"} continue
-            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-            dict set nets [[$iterm getNet] getName] [$iterm getNet]
-        }
-    }
-    return [dict values $nets]
-}
-
-proc clear_wires {nets} {
-    set cleared 0
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-        }
-    }
-    return $cleared
-}
-
 # Detours. A round's global route routes only the nets without wires, and counts the wires of every other net as usage
 # of its gcells. Where the detailed router has packed the tag unit's east part beyond the global router's capacity, that
 # route finds no room there and lays the round's nets around it: in a0-make-5 the fix round's hold session's route laid
