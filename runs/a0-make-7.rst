@@ -19,7 +19,7 @@ The third try (51197b7) keeps the incremental route's guides and its congestion:
 ECO round
 ---------
 
-The ECO round's extraction session (flow/eco_clocks.tcl) read the routed database at ss with the kit's max rules: setup -0.794 ns (TNS -144.748) and hold -0.320 ns, against a0-make-1's -0.778, -150.977 and -0.261. It found 61 clock pins over 0.140 ns at tt (2 gates split, 19 far buffers) and four clock nets over 0.70 ns at ss for the upper layers (``clk_port_clock`` 0.764, ``clknet_leaf_472_clk`` 0.809, ``clknet_4_0_0_clk_regs`` 1.059, ``clknet_5_10__leaf_clk_regs`` 0.948 ns). The repair session (flow/eco.tcl) estimated setup +0.031 ns and hold +0.050 ns after its repair, with the cell area at 764,997 um2 without taps or fill. The hold session at ff, which routes and repairs antennas and took about 3.6 hours in a0-route-7, was started at 07:38 UTC and stopped at the session's end, so the ECO round's stamp was not written and the round runs again from its start in the next session. Times and figures are from build/flow/logs/times.txt and build/flow/reports/eco/slack.txt.
+The ECO round's extraction session (flow/eco_clocks.tcl) read the routed database at ss with the kit's max rules: setup -0.794 ns (TNS -144.748) and hold -0.320 ns, against a0-make-1's -0.778, -150.977 and -0.261. It found 61 clock pins over 0.140 ns at tt (2 gates split, 19 far buffers) and four clock nets over 0.70 ns at ss for the upper layers (``clk_port_clock`` 0.764, ``clknet_leaf_472_clk`` 0.809, ``clknet_4_0_0_clk_regs`` 1.059, ``clknet_5_10__leaf_clk_regs`` 0.948 ns). The repair session (flow/eco.tcl) estimated setup +0.031 ns and hold +0.050 ns after its repair, with the cell area at 764,997 um2 without taps or fill. The hold session at ff, which routes and repairs antennas and took about 3.6 hours in a0-route-7, was started at 07:38 UTC and stopped by hand at 08:16 UTC, before the working session closed, with its first routing at 181 violations, so the ECO round's stamp was not written and the round runs again from its start in the next session. Times and figures are from build/flow/logs/times.txt and build/flow/reports/eco/slack.txt.
 
 ========================================= ===================== =====================
 Stage (ss, func)                           a0-make-7             a0-make-1 (RTL af8651a)
