@@ -62,3 +62,28 @@ The setup figures are those of the start (A0's ECO round result, -1.234 ns, befo
 b0-proxy-3 reads nearly b0-route-7's figure (278 by the script's own count, worst 31.5 ps), so this start shows the fault. From its SPEF files against the start's (a scratch script, not committed): 212 of the 242 pins over 10 ps at ss by make compare-clocks' arrivals are registers of ``u_coord_out`` (16 of ``u_tags``, 14 of ``u_interp``). Their clock nets are the leaf nets of the coordinate unit's gate clones (for example ``u_coord_out_g_lane_3__u_gate_skid_u_cell_clone_8_clock``, 15.0 fF in A0), and each gains 1 to 4 fF of coupling, almost all of it to B0's coordinate port nets (``coord_x[31]`` +3.2 fF, ``net24390`` +3.7 fF, ``coord_y[26]`` +2.1 fF). make compare-clocks itself stopped on this start, rightly, on a leaf buffer that drives nothing and has no parasitics (``clkbuf_leaf_473_clk``, removed by the fix round), so only its arrival files were used.
 
 The spaced rule made the router fight every pin access and was stopped after three iterations. The upper layers lowered the worst shift to 23.4 ps but moved more pins over 10 ps (344), since vias down to the pins and wires above the leaves still couple; it does not meet the target either. eco/b0.tcl is unchanged, and the row stays open. A cause that B0 alone cannot remove is that each of these leaf nets is short and driven by its gate clone, so a few fF move its arrival by tens of ps at ss; a remedy on the A0 side (stronger or shielded leaves for the coordinate unit) would change A0's tree and was not tried.
+
+b0-proxy-6: the current script on the current RTL's detailed-route database
+---------------------------------------------------------------------------
+
+eco/b0.tcl of main (that of b346701, which writes no clock wire FIXED) ran on a scratch final database made by flow/final.tcl with ``FINAL_STAGE=route`` from the detailed-route database of a0-make-7 (RTL 33bf43e, flow 51197b7), with that final's own ss extraction as ``B0_SPEF``, at 4 threads in a scratch folder beside a0-make-7's ECO round (about 15 minutes), then flow/stream.sh; then ``signoff run signoff/malekula_dce_b0.toml -D b0=FOLDER --only routing,lvs,antenna -j 4`` on it (routing 349 s, antenna 111 s, LVS 831 s).
+
+============================================ =============================================================
+Figure                                       b0-proxy-6
+============================================ =============================================================
+Changed, each once                           200 (30 added, 170 resized, 163 moved; limit 2,880 of 96,032)
+Detailed router's count at the end           0
+Setup at ss after B0 (flow's extraction)     -0.822 ns, TNS -153.6 (the start's own paths, before the ECO
+                                             round)
+Clock pins over 10 ps at ss, the script's    432, worst 37.4 ps (``u_coord_out/g_lane[3].port_y[14]``)
+own
+Pins over a limit on B0's nets               0 of 912
+Sign-off routing                             clean: it asks that the rows malekula_dce_b0:routing:shorts and
+                                             rules/Short/met1 go
+Sign-off LVS                                 clean: it asks that the row malekula_dce_b0:lvs:shorts go
+Sign-off antenna                             320 nets over the rule, the start's own (a0-make-7 had 322
+                                             antenna nets after detailed routing, which the ECO round
+                                             repairs), for example ``axi_rdata[34]``
+============================================ =============================================================
+
+The start is not A0's final database, so none of these figures is B0's; the rows for B0's shorts name b0-route-7 and stay until a B0 of A0's final database is judged. On this start the script made no short on the current RTL, as in b0-proxy-2. The clock-arrival count is again far above the final database's, since this start has the tree before the ECO rounds.
