@@ -52,33 +52,6 @@ foreach inst [$block getInsts] {
 }
 puts $summary "buffers that drive nothing, removed: $removed"
 
-# Sign-off's layout check on a0-route-7 after the ECO round found one npc.2 spacing error (nitride poly cut, 0.27 um)
-# where an o21ai_0 abuts an and2_0 on its right, two cells of the placement stage. The o21ai_0 moves one site left into
-# the filler gap, so that the two no longer abut; the move is made only where that pair and the gap are still found.
-proc npc_gap {block left right} {
-    set a [$block findInst $left]
-    set b [$block findInst $right]
-    if {$a eq "NULL" || $b eq "NULL"} {
-        return "not found"
-    }
-    set site [[[lindex [$block getRows] 0] getSite] getWidth]
-    lassign [$a getLocation] ax ay
-    lassign [$b getLocation] bx by
-    if {$ay != $by || $ax + [[$a getMaster] getWidth] != $bx} {
-        return "no longer abutting"
-    }
-    foreach other [$block getInsts] {
-        if {$other eq $a || [[$other getMaster] getType] eq "CORE_SPACER"} continue
-        set obox [$other getBBox]
-        if {[$obox xMin] < $ax && [$obox xMax] > $ax - $site && [$obox yMin] <= $ay && [$obox yMax] > $ay} {
-            return "no free site left of $left"
-        }
-    }
-    $a setLocation [expr {$ax - $site}] $ay
-    return "moved $left one site left"
-}
-puts $summary "npc.2 at u_regs/_4724_ and u_regs/_4719_: [npc_gap $block u_regs/_4724_ u_regs/_4719_]"
-
 # clock pins over the slew target at tt, from flow/eco_clocks.tcl's list: each driver takes the next larger size of
 # its own kind, up to the largest
 set upsized 0

@@ -53,6 +53,7 @@ The project needs the sign-off command `signoff` (version 1.6), OpenROAD, OpenRO
 | models/ | the Murphi models of the tag protocol |
 | constraints/ | the SDC of the `func` and `shift` modes |
 | flow/ | the synthesis settings and every stage from floorplan to the final database and GDS |
+| flow/retired/ | the fix round's patches for the layout of RTL af8651a (a cell move, three nets laid whole, an npc.2 gap), which name that layout's cells and nets; nothing runs them, and they run as part of the fix round at commit d2e2f35 |
 | scripts/ | the own checks (floorplan, outline, scan flush, four-state reset, clocks, B0 clock arrival), the hand-off views and the dependency check |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, integration notes and design review |
