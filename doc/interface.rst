@@ -193,7 +193,7 @@ The resampler must write a refill requested in cycle t only after it has read ev
 Scheduling
 ----------
 
-A free-running 16-bit tile clock counts one tick every 256 cycles of ``clk`` from the end of ``rst_n``. When the running tile has 16 groups left to issue, or whenever no tile runs, the scheduler picks the next tile among the eligible views. A descriptor that enters the empty queue of an enabled view, or a ``VIEW_EN`` bit of the picked view that falls, just before the pick may delay it. The running view's next tile then follows its last group with at most 6 cycles of ``coord_valid`` low between them, and at most 12 more for each further such descriptor or disable in those cycles. A view is eligible when its ``VIEW_EN`` bit is set, its queue holds a descriptor and its mesh rows ``tile_y`` and ``tile_y`` + 1 are held. Its key is the signed 16-bit difference ``deadline - tile_clock``, and the smallest key wins, so a view that has passed its deadline goes first. Equal keys go to the lower view number. Deadlines must lie within 32,767 ticks of the tile clock. The running view may be picked again, which needs no swap.
+A free-running 16-bit tile clock counts one tick every 256 cycles of ``clk`` from the end of ``rst_n``. When the running tile has 16 groups left to issue, or whenever no tile runs, the scheduler picks the next tile among the eligible views. A descriptor that enters the empty queue of an enabled view, or a ``VIEW_EN`` bit of the picked view that falls, just before the pick may delay it. The running view's next tile then follows its last group at most 6 cycles later than it would have, and at most 12 more for each further such descriptor or disable in those cycles. A view is eligible when its ``VIEW_EN`` bit is set, its queue holds a descriptor and its mesh rows ``tile_y`` and ``tile_y`` + 1 are held. Its key is the signed 16-bit difference ``deadline - tile_clock``, and the smallest key wins, so a view that has passed its deadline goes first. Equal keys go to the lower view number. Deadlines must lie within 32,767 ticks of the tile clock. The running view may be picked again, which needs no swap.
 
 Context swap
 ------------

@@ -75,7 +75,7 @@ A tile is 64x16 output pixels, so a frame of a view is 20x45 tiles. The mesh has
    * - O1
      - Coordinate skid buffer of two entries, the first of which is the port register set.
 
-The interpolator takes a tile when ``pick_valid`` is high, the tile being issued has at most 16 groups left to issue (or none is being issued), and its next-tile slot is free. On the take the scheduler pops the view's head descriptor, the context engine prepares the restore if the view changes, and the interpolator reads the tile's ten mesh points into the window registers of the next-tile slot. ``preload_done`` marks the end of that read, after which the fetch unit may replace the rows. The first group of the next tile follows the last group of the current one with no bubble, unless, in the cycles before the take, a descriptor enters the empty queue of an enabled view or the picked view is disabled. The scheduler offers no pick while an enabled view's queued head is still being read, nor until a whole sweep has run after it, and it withdraws a pick whose view is disabled, so the take can come after the 16-groups point. The next tile then follows with at most 6 cycles between the two in which ``coord_valid`` is low (2 for a disable), at four and at six lanes, and each further such descriptor or disable in those cycles can add at most 12 cycles. No data changes and the deadline order is kept. The first group of a tile carries ``swap`` when its view differs from that of the tile taken before it, and on the first tile after reset. It carries ``frame_start`` when the tile is (0, 0).
+The interpolator takes a tile when ``pick_valid`` is high, the tile being issued has at most 16 groups left to issue (or none is being issued), and its next-tile slot is free. On the take the scheduler pops the view's head descriptor, the context engine prepares the restore if the view changes, and the interpolator reads the tile's ten mesh points into the window registers of the next-tile slot. ``preload_done`` marks the end of that read, after which the fetch unit may replace the rows. The first group of the next tile follows the last group of the current one with no bubble, unless, in the cycles before the take, a descriptor enters the empty queue of an enabled view or the picked view is disabled. The scheduler offers no pick while an enabled view's queued head is still being read, nor until a whole sweep has run after it, and it withdraws a pick whose view is disabled, so the take can come after the 16-groups point. The next tile then follows at most 6 cycles later than it would have (2 for a disable), at four and at six lanes, and each further such descriptor or disable in those cycles can add at most 12 cycles. No data changes and the deadline order is kept. The first group of a tile carries ``swap`` when its view differs from that of the tile taken before it, and on the first tile after reset. It carries ``frame_start`` when the tile is (0, 0).
 
 The L2 stall holds I1 to L2 in the cycle in which it is raised. It is raised while a group in L2 still has a lane without a line, while a first group waits for its swap, in the frame-start clear cycle, and while ``out_space`` is low with a group in L2. The stall is late in the cycle, so it drives only the enables of the clock gates of the stage registers (enable = ~stall) and reaches no other logic. It is computed in ``LANES`` + 2 copies, each from source flip-flops of its own, so that no single net carries the whole fanout (section L2 stall and register copies).
 

@@ -2501,7 +2501,7 @@ module dce_tb;
 
   task automatic run_edf();
     int t0;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 60000;
     for (int v = 0; v < VIEWS; v++)
       place_fold(v, 128 * v, 16 + 8 * (v % 4), 8);
     start_up(8'hFF);
@@ -2542,6 +2542,124 @@ module dce_tb;
     final_checks("edf");
     if (view_tiles[6] != 3 || view_tiles[3] != 3)
       fail($sformatf("view 6 ran %0d tiles and view 3 ran %0d, expected 3 each", view_tiles[6], view_tiles[3]));
+    check_take_delays();
+  endtask
+
+  // Take delays (Specification, Pipeline; Interface, Scheduling). View 1 runs tile after tile, two tiles queued behind
+  // the running one, on a mesh whose every point is the same source pixel, so that its tiles after the first have no
+  // miss. Within a row, a descriptor enters the empty queue of another enabled view m groups before the running tile's
+  // last group at the port, for each m from TAKE_M_FIRST to TAKE_M_FIRST + 23 and each of the four cycles of the
+  // scheduler's sweep (counted from the end of rst_n) in which that group can fall, set by holding coord_ready low for
+  // 0 to 3 cycles earlier in the tile. With one such descriptor the next tile may follow at most 6 cycles later than
+  // it would have; a boundary within a row without one has no bubble. Every eighth tile, early on, a disable empties
+  // the other views' queues; view 1 stays enabled.
+  localparam int TAKE_M_FIRST = 16;
+
+  task automatic check_take_delays();
+    int t0;
+    int sent;
+    int worst;
+    int delayed;
+    int events;
+    int used;
+    bit trace_takes;
+    trace_takes = $test$plusargs("trace_takes");
+    set_enable(8'h00);
+    for (int v = 0; v < VIEWS; v++)
+      queue_model[v].delete();
+    warp_kind[1] = WARP_AFFINE;
+    warp_x0[1] = 16 * 200;
+    warp_y0[1] = 16 * 100;
+    warp_xx[1] = 0;
+    warp_xy[1] = 0;
+    warp_yx[1] = 0;
+    warp_yy[1] = 0;
+    warp_jitter[1] = 0;
+    set_enable(8'hFF);
+    t0 = int'(tile_clock_now());
+    for (sent = 0; sent < 3; sent++)
+      send(1, sent % TILES_X, sent / TILES_X, t0 + 100 + sent);
+    // the first two tiles fill the source cache
+    wait_view_tile(1, view_tiles[1] + 2);
+    worst = 0;
+    delayed = 0;
+    events = 0;
+    used = 0;
+    // the running tile is tile sent - 2 of the sequence, and the next one starts a row where sent - 1 is a multiple
+    // of TILES_X
+    while (events < 96) begin
+      int started;
+      int m;
+      int stall;
+      bit event_sent;
+      bit new_row;
+      longint last_end;
+      int idle;
+      started = view_tiles[1];
+      new_row = (sent - 1) % TILES_X == 0;
+      send(1, sent % TILES_X, sent / TILES_X, t0 + 100 + sent);
+      sent++;
+      event_sent = 1'b0;
+      m = 0;
+      if (used == 7) begin
+        set_enable(8'h02);
+        for (int v = 0; v < VIEWS; v++)
+          if (v != 1)
+            queue_model[v].delete();
+        set_enable(8'hFF);
+        used = 0;
+      end else if (!new_row) begin
+        m = TAKE_M_FIRST + events / 4;
+        wait_cycles(40);
+        // the last group falls in cycle now + GROUPS - group_index; its phase is moved to events % 4
+        stall = int'((longint'(events % 4) - (cycle + GROUPS - group_index - core_rise)) % 4 + 4) % 4;
+        if (stall > 0) begin
+          ready_mode = READY_LOW;
+          wait_cycles(stall);
+          ready_mode = READY_HIGH;
+        end
+        while (in_tile && view_tiles[1] == started && group_index < GROUPS - m)
+          @(posedge clk);
+        if (!(in_tile && view_tiles[1] == started))
+          fail($sformatf("take delays: tile %0d of view 1 ended before its descriptor %0d groups ahead of its end", started,
+                         m));
+        send((used == 0) ? 0 : used + 1, 0, 0, t0 + 30000);
+        used++;
+        events++;
+        event_sent = 1'b1;
+      end
+      while (in_tile && view_tiles[1] == started)
+        @(posedge clk);
+      last_end = last_transfer;
+      while (!in_tile)
+        @(posedge clk);
+      if (tile_view != 1 || view_tiles[1] != started + 1) begin
+        fail($sformatf("take delays: view %0d followed tile %0d of view 1, expected its next tile", tile_view,
+                       started));
+        break;
+      end
+      idle = int'(tile_first - last_end - 1);
+      if (trace_takes && event_sent)
+        $display("take delays: m %0d phase %0d idle %0d", m, (events - 1) % 4, idle);
+      if (event_sent) begin
+        if (idle > 0)
+          delayed++;
+        if (idle > worst)
+          worst = idle;
+        if (idle > 6)
+          fail($sformatf("take delays: a descriptor %0d groups before the end of tile %0d of view 1 delayed the next by %0d cycles, at most 6 allowed",
+                         m, started, idle));
+      end else if (idle != 0 && !new_row)
+        fail($sformatf("take delays: %0d cycles without coord_valid after tile %0d of view 1, with no descriptor near the take",
+                       idle, started));
+    end
+    $display("take delays: %0d descriptors near a take, %0d of them delayed the next tile, longest %0d cycles", events,
+             delayed, worst);
+    set_enable(8'h02);
+    for (int v = 0; v < VIEWS; v++)
+      if (v != 1)
+        queue_model[v].delete();
+    final_checks("take delays");
   endtask
 
   // register slave
