@@ -327,6 +327,10 @@ foreach inst $far_buffers {
     }
 }
 
+# 5. port registers out of their window (flow/eco_ports.tcl)
+source [file join [file dirname [info script]] eco_ports.tcl]
+balance_port_registers $block $summary $eco_port_window 2 patch
+
 # far buffers left with no register
 remove_dangling $block $summary
 

@@ -28,7 +28,8 @@ FLOW_KEY_eco := $(call flow_key,flow/eco_clocks.tcl flow/eco.tcl flow/eco_hold.t
 FLOW_KEY_eco_fix := $(call flow_key,flow/eco_clocks.tcl flow/eco_fix.tcl flow/eco_fix_hold.tcl flow/eco_lib.tcl \
     flow/eco_route_cycles.tcl flow/eco_settings.tcl flow/eco_session.tcl flow/extract.tcl constraints/func.sdc $(FLOW_COMMON),$(FLOW_KEY_eco))
 FLOW_KEY_eco_patch := $(call flow_key,flow/eco_patch_extract.tcl flow/eco_patch.tcl flow/eco_patch_antennas.tcl \
-    flow/eco_room.tcl flow/eco_lib.tcl flow/eco_route_cycles.tcl flow/eco_settings.tcl flow/eco_session.tcl flow/extract.tcl constraints/func.sdc \
+    flow/eco_room.tcl flow/eco_ports.tcl flow/eco_lib.tcl flow/eco_route_cycles.tcl flow/eco_settings.tcl flow/eco_session.tcl \
+    flow/extract.tcl constraints/func.sdc \
     $(FLOW_COMMON),$(FLOW_KEY_eco_fix))
 FLOW_KEY_final := $(call flow_key,flow/final.tcl flow/extract.tcl flow/stream.sh $(FLOW_COMMON),$(FLOW_KEY_eco_patch))
 FLOW_KEY_report := $(call flow_key,flow/report.tcl flow/layout_image.py $(FLOW_COMMON),$(FLOW_KEY_place))
