@@ -19,7 +19,35 @@ The third try (51197b7) keeps the incremental route's guides and its congestion:
 ECO round
 ---------
 
-The ECO round's extraction session (flow/eco_clocks.tcl) read the routed database at ss with the kit's max rules: setup -0.794 ns (TNS -144.748) and hold -0.320 ns, against a0-make-1's -0.778, -150.977 and -0.261. It found 61 clock pins over 0.140 ns at tt (2 gates split, 19 far buffers) and four clock nets over 0.70 ns at ss for the upper layers (``clk_port_clock`` 0.764, ``clknet_leaf_472_clk`` 0.809, ``clknet_4_0_0_clk_regs`` 1.059, ``clknet_5_10__leaf_clk_regs`` 0.948 ns). The repair session (flow/eco.tcl) estimated setup +0.031 ns and hold +0.050 ns after its repair, with the cell area at 764,997 um2 without taps or fill. The hold session at ff, which routes and repairs antennas and took about 3.6 hours in a0-route-7, was started at 07:38 UTC and stopped by hand at 08:16 UTC, before the working session closed, with its first routing at 181 violations, so the ECO round's stamp was not written and the round runs again from its start in the next session. Times and figures are from build/flow/logs/times.txt and build/flow/reports/eco/slack.txt.
+The ECO round's extraction session (flow/eco_clocks.tcl) read the routed database at ss with the kit's max rules: setup -0.794 ns (TNS -144.748) and hold -0.320 ns, against a0-make-1's -0.778, -150.977 and -0.261. It found 61 clock pins over 0.140 ns at tt (2 gates split, 19 far buffers) and four clock nets over 0.70 ns at ss for the upper layers (``clk_port_clock`` 0.764, ``clknet_leaf_472_clk`` 0.809, ``clknet_4_0_0_clk_regs`` 1.059, ``clknet_5_10__leaf_clk_regs`` 0.948 ns). The repair session (flow/eco.tcl) estimated setup +0.031 ns and hold +0.050 ns after its repair, with the cell area at 764,997 um2 without taps or fill. The hold session at ff was first started at 07:38 UTC and stopped by hand at 08:16 UTC, when that working session closed. In the next session ``make final`` ran the round again from its start (08:43 UTC, flow of 27a167e, whose flow files are those of 6c75c6b), with the same figures in its first two sessions. The hold session read hold at ff as -0.360 ns before its repair (324 hold buffers, 618 endpoints) and +0.051 ns after it. Its first detailed route went from 6,615 violations to 0, the upper-layer route of the 10 nets (the four listed and six copies of their drivers) added 31 diodes, and three antenna rounds found 382, 35 and 1 nets (613, 43 and 1 diodes), each routed again to 0 violations. The session took 12,101 s, and the round's stamp was written at 12:09 UTC. Times and figures are from build/flow/logs/times.txt, build/flow/logs/eco_hold.log and build/flow/reports/eco/slack.txt.
+
+Sign-off on the ECO round's result
+----------------------------------
+
+flow/final.tcl with ``FINAL_STAGE=eco`` and flow/stream.sh made a final database and GDS from a copy of the round's database in a scratch folder (4 threads), and sign-off ran in full on it: ``signoff run signoff/malekula_dce.toml -D flow=FOLDER -j 6 --out build/signoff/a0-make-7-eco`` (12:12 to 12:44 UTC, beside the fix round). It is not what ``make final`` makes. Excerpt: runs/a0_make_7/signoff_eco_round.txt.
+
+========================================= ==================================== ====================================
+Sign-off on the ECO round's result        a0-make-7                            a0-route-7 (RTL af8651a)
+========================================= ==================================== ====================================
+Setup at ss, func                         -0.664 ns, 212 endpoints, TNS -46.77 -0.760 ns, 275 endpoints, TNS -84.19
+Hold, worst corner                        -0.008 ns at ff, 1 endpoint          -0.159 ns
+Slew at ss (pins over 0.75 ns)            52, worst 1.483 ns                   not kept
+Clock pins over 150 ps at tt              11, worst 309.6 ps                   not kept
+Port registers over 0.5 ns from the mean  64 of 391, worst 0.774 ns            not kept
+Routing, LVS, DRC, antenna                pass                                 1 DRC error (npc.2)
+========================================= ==================================== ====================================
+
+- slack: the worst setup path runs from ``u_tags/chain_out[31]`` to the enable of a clone of the interpolator's walk clock gate, the class that the fix round repairs. Hold misses at ff on one scan data pin (``u_interp/mesh_rd_en[2]``, SCD), which the fix round's hold session at ff repairs.
+- electrical: the worst slews are the six enables of the scheduler's pick gate and its clones (1.483 ns at ss), driven by a hold buffer (``hold28298``, a dlygate4sd3_1) over about 200 um, then 11 loads of a hold buffer in the fetch unit (1.13 ns). The fix round's repair left 3 pins over on the flow's extraction (SRAM write data, up to 0.83 ns), which the patch round's repeaters are for.
+- clocks, tt slew: registers of the fetch unit and the ingress behind the round's far buffers (``clkbuf_5_24__f_clk_regs_far``, 0.310 ns on the flow's extraction), three of which the fix round upsizes.
+- clocks, port skew: the round balances port registers before it splits ``clknet_4_0_0_clk_regs`` and routes it on met3 and met4, and that split sped up the subtree of the fetch unit's mesh write-data registers (``u_mesh_fetch/mesh_wr_data[9]`` at 3.568 ns against a mean of 4.342 ns). On the flow's extraction the coordinate port registers behind their gate clones also stood up to 0.56 ns late. The patch round now balances port registers again after routing (flow/eco_ports.tcl, commit 54c1cbe); on this database the step left 0 of 492 outside 0.4 ns in a scratch session, with its new nets timed without wires.
+- record: the recorded setup figure (-0.2067 ns) is that of the earlier sign-off and was not updated for a scratch run.
+- The run ended ``SIGNOFF FAIL malekula_dce (not signed off): 26 passed; failed: slack, clocks, electrical, record``. equiv, rtl, structure, crossings, gatesim (24 of 24), bench, coverage, mutants, routing, lvs, drc, antenna, ir and power passed.
+
+Fix round
+---------
+
+The fix round started at 12:10 UTC, after ``make final`` was stopped and started again so that the round ran under the key of the scripts as they then were (flow/retired/ took the patches for the af8651a layout out of it, commit 8890e19). Its ss session read the ECO result's own extraction as setup -0.664 ns (TNS -46.769) and hold +0.072 ns at ss, upsized 3 far clock buffers for tt slew and estimated setup +0.090 ns after its repair. Its hold session read hold at ff as +0.029 ns and +0.051 ns after its repair, and its first detailed route reached 0 violations at iteration 15 from 676.
 
 ========================================= ===================== =====================
 Stage (ss, func)                           a0-make-7             a0-make-1 (RTL af8651a)
