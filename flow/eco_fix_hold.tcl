@@ -63,7 +63,12 @@ if {[llength $upper]} {
 }
 # Nets that detailed routing lengthened past the antenna ratio get diodes and are routed again.
 for {set round 0} {$round < 3 && [check_antennas -report_file $reports/antennas_$round.rpt]} {incr round} {
+    lassign [eco_snapshot $block] masters before
     repair_antennas -iterations 5 -ratio_margin 10
+    # repair_antennas places its diodes without the tie cells' padding. In a0-make-7 the placement check at the end
+    # of this session stopped on a conb_1 (u_ingress/_3034__25388) that had a new neighbour in its padding, so the
+    # diodes are legalised with every other cell locked, and their nets lose their wires.
+    eco_place_and_rewire $block $masters $before
     # The antenna repair routes the nets that it gave diodes by a global route of its own that allows no congestion,
     # and the detailed router then refused their guides (DRT-0352, input route guides congested; a0-make-4, third
     # try, with 36 congested gcells in the round's route). A global route that allows it routes them again.
