@@ -47,7 +47,9 @@ Routing, LVS, DRC, antenna                pass                                 1
 Fix round
 ---------
 
-The fix round started at 12:10 UTC, after ``make final`` was stopped and started again so that the round ran under the key of the scripts as they then were (flow/retired/ took the patches for the af8651a layout out of it, commit 8890e19). Its ss session read the ECO result's own extraction as setup -0.664 ns (TNS -46.769) and hold +0.072 ns at ss, upsized 3 far clock buffers for tt slew and estimated setup +0.090 ns after its repair. Its hold session read hold at ff as +0.029 ns and +0.051 ns after its repair, and its first detailed route reached 0 violations at iteration 15 from 676.
+The fix round started at 12:10 UTC, after ``make final`` was stopped and started again so that the round ran under the key of the scripts as they then were (flow/retired/ took the patches for the af8651a layout out of it, commit 8890e19). Its ss session read the ECO result's own extraction as setup -0.664 ns (TNS -46.769) and hold +0.072 ns at ss, upsized 3 far clock buffers for tt slew and estimated setup +0.090 ns after its repair. Its hold session read hold at ff as +0.029 ns and +0.051 ns after its repair, and its first detailed route reached 0 violations at iteration 15 from 676. The upper-layer route of ``clk_port_clock`` and one antenna round (3 nets, 3 diodes from repair_antennas) also ended at 0 violations and 0 antenna violations. The session then stopped at 13:11 UTC in its placement check (DPL-0033, padding check failed on the conb_1 ``u_ingress/_3034__25388``), before it saved the round's database. In the ss session's result that cell had a buf_4 one site to its left and three free sites to its right. Of the cells the session added, only the diodes of repair_antennas were placed without the padding, so one of them is the likely neighbour; the database that would show it was not written. The antenna rounds of the hold session now legalise their diodes with every other cell locked (commit d80e10f), and ``make final`` started the fix round again at 13:12 UTC.
+
+A0's detailed route and ECO round thus ran clean, and no stage of this run has yet reached sign-off as a whole.
 
 ========================================= ===================== =====================
 Stage (ss, func)                           a0-make-7             a0-make-1 (RTL af8651a)

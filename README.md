@@ -63,9 +63,7 @@ The project needs the sign-off command `signoff` (version 1.6), OpenROAD, OpenRO
 
 `make signoff` builds A0 to GDS (synthesis to detailed routing, the ECO, fix and patch rounds, and the final database), makes B0 from A0's final database (`make b0`, with its instance count printed), and runs sign-off on both configurations with the own checks: scan-flush, reset-x, check-clocks and check-outline with their bad cases on A0, check-clocks and check-outline on B0, check-b0-budgets and compare-clocks with their bad cases. It takes about 12 hours at 8 threads, more than one working session, so it finishes only where the build folder survives between sessions. No run of it as a whole has been made.
 
-Run a0-make-7 is `make final` on the current RTL from an empty build folder, at 8 threads (runs/a0-make-7.rst). Its global route stage keeps the last incremental route's few congested gcells (15, of one track each) for detailed routing, which ended with 0 violations after 5,513 s. On the routed database the ECO round's extraction read setup -0.794 ns and hold -0.320 ns at ss, and its repair session estimated +0.031 ns and +0.050 ns after the repair. Its hold session had not ended when the working session closed, so the next `make final` starts at the ECO round.
-
-The flow's last sign-off was made on a final database built from the fix round of run a0-make-6 (earlier RTL) without its patch round, and gave SIGNOFF FAIL: setup -0.374 ns at ss on 100 endpoints, 23 pins over the slew limit at ss, 6 clock pins over 150 ps at tt and one port register 0.503 ns from the clock mean, and 31 shorts left by the round's routing in the tag unit's east part, seen also by LVS and as 12 spacing errors by DRC; hold was met (+0.040 ns at ff), with no open net (runs/a0-make-6.rst). These are the classes that the patch round is written for, and it has not yet run on such a start.
+Run a0-make-7 is `make final` on the current RTL from an empty build folder, at 8 threads (runs/a0-make-7.rst). Its global route stage keeps the last incremental route's few congested gcells (15, of one track each) for detailed routing, which ended with 0 violations after 5,513 s. The ECO round ended with 0 routing and 0 antenna violations. Sign-off on a final database made from its result in a scratch folder gave SIGNOFF FAIL with setup -0.664 ns at ss on 212 endpoints (the tag unit's paths to clock-gate enables, which the fix round repairs), hold -0.008 ns at ff on one scan data pin, 52 pins over the slew limit at ss, 11 clock pins over 150 ps at tt and 64 of 391 port registers over 0.5 ns from the clock mean. Routing, LVS, DRC, antennas, equivalence and the gate-level bench passed. The port registers were moved by the ECO round's split of a clock net after its own balancing, so the patch round now balances them again after routing (flow/eco_ports.tcl). The fix round's first run ended its hold session on a placement check after routing clean, and runs again with the antenna diodes legalised. The patch round and the final stage have not run, so no final database, GDS, sign-off or B0 of the current RTL exists yet, and the targets table above still gives a0-route-7 and b0-route-7.
 
 `make handoff` built every view of both revisions from the final databases of a0-route-7 after its fix round and of b0-route-7 (GDS, LEF abstract, Liberty models at ss, tt and ff, netlists, SPEF of each corner, SDC of each mode, pin order), and make handoff-model-bad saw the models' guard stop on a SPEF without one net.
 
