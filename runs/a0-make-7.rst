@@ -49,7 +49,20 @@ Fix round
 
 The fix round started at 12:10 UTC, after ``make final`` was stopped and started again so that the round ran under the key of the scripts as they then were (flow/retired/ took the patches for the af8651a layout out of it, commit 8890e19). Its ss session read the ECO result's own extraction as setup -0.664 ns (TNS -46.769) and hold +0.072 ns at ss, upsized 3 far clock buffers for tt slew and estimated setup +0.090 ns after its repair. Its hold session read hold at ff as +0.029 ns and +0.051 ns after its repair, and its first detailed route reached 0 violations at iteration 15 from 676. The upper-layer route of ``clk_port_clock`` and one antenna round (3 nets, 3 diodes from repair_antennas) also ended at 0 violations and 0 antenna violations. The session then stopped at 13:11 UTC in its placement check (DPL-0033, padding check failed on the conb_1 ``u_ingress/_3034__25388``), before it saved the round's database. In the ss session's result that cell had a buf_4 one site to its left and three free sites to its right. Of the cells the session added, only the diodes of repair_antennas were placed without the padding, so one of them is the likely neighbour; the database that would show it was not written. The antenna rounds of the hold session now legalise their diodes with every other cell locked (commit d80e10f), and ``make final`` started the fix round again at 13:12 UTC.
 
-A0's detailed route and ECO round thus ran clean, and no stage of this run has yet reached sign-off as a whole.
+The second run gave the same figures in its ss session and in its hold session's repair and first detailed route. In its antenna round, detailed placement moved the 3 diodes of repair_antennas (0.5 um in all). The routing ended at 0 violations and 0 antenna violations, the placement check passed, and the round's stamp was written at 14:01 UTC (hold session 2,324 s).
+
+Patch round
+-----------
+
+The patch round's extraction session read the fix round's routed result at ss as setup -0.248 ns (TNS -9.543) and hold +0.096 ns. Its ss session then made its edits, as listed in build/flow/reports/eco_patch/slack.txt:
+
+- enable chains for the gate enables of ``u_tags/_00000_`` (136 enables, 34 buffers), ``push`` (25, 6) and two interpolator lanes (25 and 1)
+- repeaters on one tag-unit row-select net and five SRAM write-data nets of ``u_tagsnap0``
+- a clock buffer beside each of 11 registers far from their far buffer
+- port registers, in two rounds: 26 clock drivers moved up and 15 delayed, then 14 delayed, leaving 0 of 492 outside 0.4 ns at ss (new nets timed without wires)
+- the buffers left without a load removed, among them two leaf buffers whose only loads were port gate clones moved up, and 102 new cells placed
+
+Its routing in cycles had started when the working session had to land, and the run was stopped with it. The patch round's stamp was not written, so the next ``make final`` runs the patch round from its start, on the fix round's stamped result.
 
 ========================================= ===================== =====================
 Stage (ss, func)                           a0-make-7             a0-make-1 (RTL af8651a)

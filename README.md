@@ -63,7 +63,7 @@ The project needs the sign-off command `signoff` (version 1.6), OpenROAD, OpenRO
 
 `make signoff` builds A0 to GDS (synthesis to detailed routing, the ECO, fix and patch rounds, and the final database), makes B0 from A0's final database (`make b0`, with its instance count printed), and runs sign-off on both configurations with the own checks: scan-flush, reset-x, check-clocks and check-outline with their bad cases on A0, check-clocks and check-outline on B0, check-b0-budgets and compare-clocks with their bad cases. It takes about 12 hours at 8 threads, more than one working session, so it finishes only where the build folder survives between sessions. No run of it as a whole has been made.
 
-Run a0-make-7 is `make final` on the current RTL from an empty build folder, at 8 threads (runs/a0-make-7.rst). Its global route stage keeps the last incremental route's few congested gcells (15, of one track each) for detailed routing, which ended with 0 violations after 5,513 s. The ECO round ended with 0 routing and 0 antenna violations. Sign-off on a final database made from its result in a scratch folder gave SIGNOFF FAIL with setup -0.664 ns at ss on 212 endpoints (the tag unit's paths to clock-gate enables, which the fix round repairs), hold -0.008 ns at ff on one scan data pin, 52 pins over the slew limit at ss, 11 clock pins over 150 ps at tt and 64 of 391 port registers over 0.5 ns from the clock mean. Routing, LVS, DRC, antennas, equivalence and the gate-level bench passed. The port registers were moved by the ECO round's split of a clock net after its own balancing, so the patch round now balances them again after routing (flow/eco_ports.tcl). The fix round's first run ended its hold session on a placement check after routing clean, and runs again with the antenna diodes legalised. The patch round and the final stage have not run, so no final database, GDS, sign-off or B0 of the current RTL exists yet, and the targets table above still gives a0-route-7 and b0-route-7.
+Run a0-make-7 is `make final` on the current RTL from an empty build folder, at 8 threads (runs/a0-make-7.rst). Its global route stage keeps the last incremental route's few congested gcells (15, of one track each) for detailed routing, which ended with 0 violations after 5,513 s. The ECO round ended with 0 routing and 0 antenna violations. Sign-off on a final database made from its result in a scratch folder gave SIGNOFF FAIL with setup -0.664 ns at ss on 212 endpoints (the tag unit's paths to clock-gate enables, which the fix round repairs), hold -0.008 ns at ff on one scan data pin, 52 pins over the slew limit at ss, 11 clock pins over 150 ps at tt and 64 of 391 port registers over 0.5 ns from the clock mean. Routing, LVS, DRC, antennas, equivalence and the gate-level bench passed. The port registers were moved by the ECO round's split of a clock net after its own balancing, so the patch round now balances them again after routing (flow/eco_ports.tcl). The fix round then ended with 0 routing and 0 antenna violations, and the flow's own extraction of its result read setup -0.248 ns (TNS -9.543) and hold +0.096 ns at ss. The patch round made its edits, which leave every port register within 0.4 ns of the mean on the estimate, and was stopped in its routing when the working session closed. The next `make final` starts at the patch round. No final database, GDS, sign-off or B0 of the current RTL exists yet, so the targets table above still gives a0-route-7 and b0-route-7.
 
 `make handoff` built every view of both revisions from the final databases of a0-route-7 after its fix round and of b0-route-7 (GDS, LEF abstract, Liberty models at ss, tt and ff, netlists, SPEF of each corner, SDC of each mode, pin order), and make handoff-model-bad saw the models' guard stop on a SPEF without one net.
 
