@@ -75,6 +75,6 @@ Open items, one row each in signoff/pending:
 - malekula_dce_b0, slack (setup at ss, -0.210 ns on 15 endpoints), clocks (slew at tt, 6 pins) and electrical (slew at ss, 30 pins, and at tt, 4 pins): b0-route-7 carries the misses of the A0 it was made from, a0-route-7 after its fix round, since it keeps every cell and net outside its own.
 - malekula_dce_b0, routing (shorts, met1 shorts) and lvs (shorts): 2 met1 shorts in b0-route-7 between B0's new nets and clock nets that it held FIXED while routing. eco/b0.tcl holds no clock wire FIXED any more and has not yet run on A0's final database.
 
-`make function` on the current RTL and bench (the commit that adds the bench's take-delay case) passes bench, coverage (100% of lines and branches) and mutants (29 of 30 and 17 of 20 caught). Four mutants of the draw survive, none of which can be seen at the ports in a short test: the owner reset of lines that are always written before they are read, a 33rd chain shift that moves zeros into an all-zero chain, bit 28 of a wrapping event counter, and a swap request for the view already loaded, which the interpolator never raises. The scheduler's quiet-cycle counter, which survived before, is caught by the take-delay case of the edf run. The bench's cases of a lite_rst_n at a burst start and of ECC_INJECT on the view state hit a window of a few cycles, swept over a range of delays, and depend on the fetch and save timing of the current RTL.
+`make function` on the current RTL and bench (commit 4b8bdea) passes bench, coverage (100% of lines and branches) and mutants (29 of 30 and 17 of 20 caught). Four mutants of the draw survive, none of which can be seen at the ports in a short test: the owner reset of lines that are always written before they are read, a 33rd chain shift that moves zeros into an all-zero chain, bit 28 of a wrapping event counter, and a swap request for the view already loaded, which the interpolator never raises. The scheduler's quiet-cycle counter, which survived before, is caught by the take-delay case of the edf run. The bench's cases of a lite_rst_n at a burst start and of ECC_INJECT on the view state hit a window of a few cycles, swept over a range of delays, and depend on the fetch and save timing of the current RTL.
 
 Finding R18 of the design review is fixed in the RTL for a burst outstanding at the disable (bench run test=restart). The interface rule that a view enabled again starts with tile (0, 0) stays, since a tile (0, 0) discarded behind another tile still loses its restart.
