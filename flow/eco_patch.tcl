@@ -20,6 +20,14 @@ source [file join [file dirname [info script]] eco_route_cycles.tcl]
 # row-select flip-flop drove the wire to the buffer at its far loads from its own weak output (0.811 ns at Q). Enables
 # spread wider than a group's span now get an end buffer for each group, and a weak driver of a multi-load net whose
 # far loads lie beyond its reach is resized to its _4 twin, or gets a buffer beside it where it has none.
+# On a0-make-7 after its fix round, the stall term fed 136 enables in 33 groups over the tag unit through a tree that
+# the fix round's repair had built. A chain to 33 end buffers read -0.882 ns on the round's estimate, and a tree of
+# three levels of end buffers -0.237 ns, against -0.189 ns before: a uniform tree loses the repair's short branches to
+# the critical gates. A chain for the 25 enables of the coordinate output's push term (4 groups) loaded the driver
+# that u_coord_out/coord_valid's path shares, -0.376 ns there on the estimate. Enables in more than
+# patch_enable_groups groups now keep their tree. On the same layout,
+# the buffer beside a far register brought u_coord_out/coord_valid's clock 0.11 ns earlier, on a path at -0.248 ns: a
+# register whose data pins have less setup slack than patch_far_slack keeps its far buffer.
 # The slew target at ss against sign-off's 0.75 ns, the setup slack under which a clock-gate enable gets a buffer chain
 # of its own, the span of one buffer on such a chain and on a repeated data net, how far a load or diode lies from its
 # driver or register to count as near, how far a register lies from its far buffer to get one of its own, and the
@@ -31,6 +39,8 @@ set patch_repeater_span 500.0
 set patch_near 40.0
 set patch_far_radius 100.0
 set patch_enable_group_span 150.0
+set patch_enable_groups 1
+set patch_far_slack 0.05
 set patch_driver_reach 150.0
 set patch_buffer sky130_fd_sc_hd__buf_8
 set patch_enable_buffer sky130_fd_sc_hd__buf_16
@@ -179,6 +189,12 @@ set chained 0
 dict for {name loads} $groups {
     set net [$block findNet $name]
     set clusters [split_groups $loads [dbu $patch_enable_group_span]]
+    if {[llength $clusters] > $patch_enable_groups} {
+        set line "enables: [llength $loads] gate enables fed by $name in [llength $clusters] groups keep their tree"
+        puts $line
+        puts $summary $line
+        continue
+    }
     if {[llength $clusters] == 1} {
         set cells [chain_to $net [centre $loads] $loads $enable_master [dbu $patch_enable_span] 1 1]
     } else {
@@ -276,6 +292,23 @@ dict for {name net} $slew_nets {
 }
 
 # 4. clock pins far from their far buffer: a buffer beside each, fed from the far buffer's own input
+# the worst setup slack at a register's data inputs, or an error where the timer has none for any of them
+proc data_slack {inst} {
+    set worst Inf
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} continue
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack]} {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    if {$worst == Inf} {
+        error "no setup slack at the data pins of [$inst getName]"
+    }
+    return $worst
+}
 set far_buffers {}
 foreach inst [$block getInsts] {
     if {[string match *_far [$inst getName]] && [regexp {__clkbuf_} [[$inst getMaster] getName]]} {
@@ -294,6 +327,12 @@ foreach inst $far_buffers {
             lappend diodes $iterm
         } elseif {[[$iterm getMTerm] getName] eq "CLK" && \
             [distance $from [[$iterm getInst] getLocation]] > [dbu $patch_far_radius]} {
+            set slack [data_slack [$iterm getInst]]
+            if {$slack < $patch_far_slack} {
+                puts $summary [format "clock: %s keeps %s, setup slack %.3f ns at its data pins" \
+                    [[$iterm getInst] getName] [$inst getName] $slack]
+                continue
+            }
             lappend registers $iterm
         }
     }

@@ -72,3 +72,8 @@ b0-budgets-11 (sign-off 1.6d, 2026-12-26)
 -----------------------------------------
 
 Asked again at the start of the next session, after the machine's notice that every 'tool:' row should be tried again; sign-off still reports 1.6d. The same command on the same placed database of a0-make-7 (``-j 1``, 121 s for the timing checks, its own --out). SIGNOFF PARTIAL, 5 passed; input_delay/func and output_delay/func hold at 3 corners under A0's functional constraints, read from the run's report, so the 'tool:' row stays.
+
+b0-budgets-12 (sign-off 1.6d, 2026-12-26, afternoon session)
+------------------------------------------------------------
+
+Asked again at the start of the session, after the machine's notice that every 'tool:' row should be tried again; sign-off still reports 1.6d. The same command on the same placed database of a0-make-7 (``-j 1``, 127 s for the timing checks, its own --out). SIGNOFF PARTIAL, 5 passed; input_delay/func and output_delay/func hold at 3 corners under A0's functional constraints, and unmatched passes (0 tighter limits bind nothing), read from the run's report, so the 'tool:' row stays.
