@@ -463,9 +463,11 @@ if {$detailed_routes} {
     # ps) with them (b0-proxy-2).
     detailed_route -output_drc $reports/drc.rpt -verbose 1
     # Antenna rounds are judged and repaired on the nets that B0 routed. A0's own leftovers are A0's, and diodes on
-    # them would be changes to nets that B0 leaves alone. repair_antennas takes every net with wires that is not
-    # special, so every other net is marked special for the repair and cleared after it. From a0-route-7's routed
-    # database, before A0's own antenna repair, it put 684 diodes on 393 nets of A0.
+    # them would be changes to nets that B0 leaves alone. A diode goes beside each pin of B0's nets over the ratio,
+    # placed with every other cell locked, and those nets are routed again, up to three rounds. The diodes are placed
+    # here, not by repair_antennas, which crashed in dbInst::getBBox from RepairAntennas::setDiodeLoc (signal 11) on
+    # a0-make-7's final database, the first start on which B0's nets broke the ratio (3 violations), as it had in the
+    # patch round (flow/eco_patch_antennas.tcl).
     proc touched_antennas {nets} {
         set count 0
         foreach net $nets {
@@ -473,19 +475,63 @@ if {$detailed_routes} {
         }
         return $count
     }
-    set touched_names [dict create {*}[concat {*}[lmap name $touched {list $name 1}]]]
-    for {set round 0} {$round < 3 && [touched_antennas $touched]} {incr round} {
-        set marked {}
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && ![dict exists $touched_names [$net getName]]} {
-                $net setSpecial
-                lappend marked $net
+    proc antenna_pins {report} {
+        set pins {}
+        set pin ""
+        set channel [open $report]
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+            if {[string match *VIOLATED* $line] && $pin ne "" && $pin ni $pins} {
+                lappend pins $pin
             }
         }
-        repair_antennas -iterations 1 -ratio_margin 10
-        foreach net $marked {
-            $net clearSpecial
+        close $channel
+        return $pins
+    }
+    set touched_names [dict create {*}[concat {*}[lmap name $touched {list $name 1}]]]
+    set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    set diode_index 0
+    for {set round 0} {$round < 3 && [touched_antennas $touched]} {incr round} {
+        check_antennas -report_file $reports/antennas_$round.rpt
+        set diodes {}
+        set nets [dict create]
+        foreach pin [antenna_pins $reports/antennas_$round.rpt] {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "antenna report names $pin, which is not in the database"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            if {![dict exists $touched_names [$net getName]]} continue
+            set diode [odb::dbInst_create $block $diode_master b0_diode_[incr diode_index]]
+            $diode setLocation {*}[$inst getLocation]
+            $diode setPlacementStatus PLACED
+            [$diode findITerm DIODE] connect $net
+            lappend diodes $diode
+            dict set nets [$net getName] $net
         }
+        if {![llength $diodes]} {
+            error "antenna round $round: B0's nets break the ratio, and the report names none of their pins"
+        }
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        dict for {name net} $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "antenna round $round: $diode_index diodes so far, on [dict size $nets] of B0's nets"
+        puts "global route of [unwired_nets] nets without wires"
+        global_route -congestion_iterations 30 -critical_nets_percentage 0 -congestion_report_file $reports/congestion.rpt
         detailed_route -output_drc $reports/drc.rpt -verbose 1
     }
     check_antennas -report_file $reports/antennas.rpt
