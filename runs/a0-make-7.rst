@@ -51,18 +51,51 @@ The fix round started at 12:10 UTC, after ``make final`` was stopped and started
 
 The second run gave the same figures in its ss session and in its hold session's repair and first detailed route. In its antenna round, detailed placement moved the 3 diodes of repair_antennas (0.5 um in all). The routing ended at 0 violations and 0 antenna violations, the placement check passed, and the round's stamp was written at 14:01 UTC (hold session 2,324 s).
 
+Sign-off on the fix round's result
+----------------------------------
+
+As for the ECO round, flow/final.tcl with ``FINAL_STAGE=eco_fix`` and flow/stream.sh made a final database and GDS from a copy of the fix round's database in a scratch folder, and sign-off ran in full on it: ``signoff run signoff/malekula_dce.toml -D flow=FOLDER -j 5 --out build/signoff/a0-make-7-fix`` (14:29 to 14:58 UTC). It is not what ``make final`` makes. Excerpt: runs/a0_make_7/signoff_fix_round.txt. SIGNOFF FAIL, 27 passed:
+
+- setup at ss -0.248 ns (TNS -9.543), 142 of 19,535 endpoints; 108 of them are enables of the tag unit's lane-stage gate clones, fed by the stall term ``u_tags/_00000_`` through the tree that the fix round's repair built (up to -0.189 ns), and the worst is ``u_coord_out/coord_valid`` on a path from ``u_tags/chain_out[31]`` over seven repeaters;
+- hold passed (+0.001 ns, the worst corner);
+- 3 pins over the slew limit at ss (SRAM write data of ``u_tagsnap0``, 0.834 ns at worst);
+- 4 clock pins over 150 ps at tt (178.3 ps, ``u_mesh_fetch/mesh_wr_data[35]``), and 70 of 391 port registers more than 0.5 ns from the mean (``u_mesh_fetch/mesh_wr_data[9]`` 0.783 ns early);
+- routing, LVS, DRC, antenna, equiv, rtl, gatesim (24 of 24), bench, coverage, mutants, ir, power and record passed.
+
 Patch round
 -----------
 
-The patch round's extraction session read the fix round's routed result at ss as setup -0.248 ns (TNS -9.543) and hold +0.096 ns. Its ss session then made its edits, as listed in build/flow/reports/eco_patch/slack.txt:
+The first run of the patch round (started 14:01 UTC) made its edits and was stopped in its routing when the last working session landed. In the next session the round started again at 14:26 UTC from its extraction, which read the fix round's routed result at ss as setup -0.248 ns (TNS -9.543) and hold +0.096 ns. Its ss session chained the 136 enables of ``u_tags/_00000_``, which lie in 33 groups over the tag unit, from one buf_16 beside the driver to an end buffer in each group, and its estimate after the global route of its nets read setup -0.882 ns (``patch_1`` 1.23 ns and an end buffer 1.39 ns on the worst path). That run was stopped in its routing at 15:14 UTC. Two trials of the ss session followed, each stopped after its estimate:
 
-- enable chains for the gate enables of ``u_tags/_00000_`` (136 enables, 34 buffers), ``push`` (25, 6) and two interpolator lanes (25 and 1)
+- the end buffers under a tree of up to three levels: -0.237 ns at a gate that the fix round's tree had left at -0.022 ns, and -0.504 ns at ``u_coord_out/coord_valid``, whose clock the buffer beside it, fed from its far buffer's input, brought 0.11 ns earlier;
+- enables in more than four groups left on the fix round's tree and that register left on its far buffer: -0.376 ns at ``coord_valid``, since the chain for the 25 enables of ``push`` loads the driver that its path shares.
+
+The round as committed in 664b14d leaves enables in more than one group on their tree and a far register with less than 0.05 ns of setup slack at its data pins on its far buffer. Its run started at 15:30 UTC. The ss session (425 s) made these edits, listed in build/flow/reports/eco_patch/slack.txt:
+
+- a chain of 2 buffers for the one late enable of interpolator lane 3; the other three groups (136, 25 and 25 enables) keep their trees
 - repeaters on one tag-unit row-select net and five SRAM write-data nets of ``u_tagsnap0``
-- a clock buffer beside each of 11 registers far from their far buffer
+- a clock buffer beside each of 10 registers far from their far buffer; ``u_coord_out/coord_valid`` (-0.248 ns) keeps its far buffer
 - port registers, in two rounds: 26 clock drivers moved up and 15 delayed, then 14 delayed, leaving 0 of 492 outside 0.4 ns at ss (new nets timed without wires)
-- the buffers left without a load removed, among them two leaf buffers whose only loads were port gate clones moved up, and 102 new cells placed
+- 52 new cells placed
 
-Its routing in cycles had started when the working session had to land, and the run was stopped with it. The patch round's stamp was not written, so the next ``make final`` runs the patch round from its start, on the fix round's stamped result.
+Its estimate after the global route read setup -0.248 ns (TNS -9.256) and hold +0.096 ns at ss. Detailed routing reached 0 violations at iteration 15, and the antenna session (304 s) placed 1 diode and routed again to 0 violations, with 0 antenna violations. flow/final.tcl (92 s) and flow/stream.sh (12 s) wrote the final database and GDS at 15:45 UTC, and ``make final`` ended.
+
+Sign-off of the final database
+------------------------------
+
+``signoff run signoff/malekula_dce.toml -j 7 --record --out build/signoff/a0-make-7`` on the final database of ``make final`` (15:47 to 16:20 UTC), which also wrote runs/signoff.csv. Excerpt: runs/a0_make_7/signoff.txt. SIGNOFF FAIL, 26 passed; failed: slack, clocks, electrical.
+
+- slack: setup at ss -0.249 ns (TNS -9.122) on 130 of 19,535 endpoints. 129 are clock-gate enables: 108 of the tag unit's lane-stage gate clones on the stall term's tree, the rest of interpolator lanes, tag flags and the coordinate output's skid stage. The one data pin, the worst, is ``u_coord_out/coord_valid``, reached from ``u_tags/chain_out[31]`` over seven repeaters (``wire27891`` to ``wire27899``, 2.65 ns) across the die. Hold passed at every corner: +0.096 ns at ss, +0.012 ns at tt, +0.046 ns at ff.
+- clocks: port skew at ss, 13 of 391 port registers more than 0.5 ns from the clock's mean (worst ``u_miss_link/miss_valid`` 0.557 ns early); tt and ff pass. Clock slew at tt passed (0 of 7,739 pins over, worst 137.2 ps).
+- electrical: every slew, capacitance and fanout item passed; the check failed only on the pending row for slew at ss, under which nothing fails any more, and which is removed.
+- routing, LVS, DRC, antenna, equiv (7,739 of 7,739 registers, 468 of 468 SRAM inputs), rtl, structure, crossings, gatesim (24 of 24), bench (16 of 16), coverage (100% and 100%), mutants (29 of 30 and 17 of 20), ir (0.047% VDD, 0.043% VSS), power (128.66 mW), size (70,023 cells by sign-off's count) and the rest passed.
+
+Own checks and hand-off
+-----------------------
+
+``make -k scan-flush scan-flush-bad reset-x reset-x-bad check-clocks check-clocks-bad check-outline check-outline-bad`` on the final database: every check passed and every bad case failed as it must. Scan flush passed on all eight chains (77 s). check-clocks: 2,016 clock gates, 0 more than 0.6 ns ahead of their registers at ss (worst 0.520 ns) and at ff (worst 0.159 ns). check-outline: die 2,909.970 x 1,939.980 um, utilization 52.60% as placed and 48.06% at the floorplan.
+
+``make handoff-a0`` and ``make handoff-b0`` built the views of both revisions from these final databases (the three Liberty models each in a session of its own, so that the fast model gets the fast clock-to-output: ``coord_valid``'s first rise entry reads 5.546, 3.052 and 1.994 ns at ss, tt and ff), and ``make handoff-model-bad`` saw the models' guard stop on a SPEF without one net. The B0 ECO on this database is run b0-make-7 (runs/b0-make-7.rst).
 
 ========================================= ===================== =====================
 Stage (ss, func)                           a0-make-7             a0-make-1 (RTL af8651a)
