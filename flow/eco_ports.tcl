@@ -5,13 +5,22 @@
 # 0.77 ns early and coordinate port registers behind their gate clones up to 0.56 ns late. A late register's clock
 # gate or leaf buffer takes its clock from one level up the tree, unless that brings another of its registers out
 # early, and an early one's gets a clkbuf_2 in front of it.
+# A register's arrival is taken midway between its early and late arrival, as the clock's mean is ('signoff help
+# timing'). The late arrival alone, as these procedures first took it, reads about 0.19 ns later at ss where the
+# tree's latency is near 4 ns, since the SDC's derates part early and late: after a0-make-7's patch round, which had
+# left every port register within 0.4 ns on it, sign-off found 13 of 391 more than 0.5 ns early (u_miss_link/miss_valid
+# at 3.800 ns, midway between 3.610 and 3.990 ns, against a mean of 4.357 ns).
+proc mid_arrival {pin} {
+    return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+
 proc port_gaps {pins} {
     set means [dict create clk [mean_clock_arrival clk] lite_clk [mean_clock_arrival lite_clk]]
     set gaps [dict create]
     foreach name $pins {
         set pin [get_pins $name]
         set clock [get_full_name [lindex [get_property $pin clocks] 0]]
-        dict set gaps $name [expr {[get_property $pin arrival_max_rise] - [dict get $means $clock]}]
+        dict set gaps $name [expr {[mid_arrival $pin] - [dict get $means $clock]}]
     }
     return $gaps
 }
@@ -44,18 +53,18 @@ proc balance_port_registers {block summary window rounds prefix} {
             dict set acted [$inst getName] 1
             set clock_iterm [$inst findITerm $input]
             set clock_net [$clock_iterm getNet]
-            set mean [expr {[get_property [get_pins $name] arrival_max_rise] - $gap}]
+            set mean [expr {[mid_arrival [get_pins $name]] - $gap}]
             if {$gap > 0} {
                 set upper [net_driver $clock_net]
                 if {$upper eq "" || [clock_input [$upper getInst]] ne "A"} continue
                 set upper_net [[[$upper getInst] findITerm A] getNet]
-                set step [expr {[get_property [get_pins [$inst getName]/$input] arrival_max_rise] - \
-                    [get_property [get_pins [[$upper getInst] getName]/A] arrival_max_rise]}]
+                set step [expr {[mid_arrival [get_pins [$inst getName]/$input]] - \
+                    [mid_arrival [get_pins [[$upper getInst] getName]/A]]}]
                 set earliest Inf
                 foreach sink [sink_iterms [$driver getNet]] {
                     set pin [get_pins -quiet [[$sink getInst] getName]/[[$sink getMTerm] getName]]
                     if {$pin ne ""} {
-                        set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+                        set earliest [expr {min($earliest, [mid_arrival $pin])}]
                     }
                 }
                 if {$earliest - $step - $mean < -$window} continue
