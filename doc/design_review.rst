@@ -41,7 +41,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The supply rings of both SRAM macros lie behind obstructions on met1 to met4 and can be reached only by via4 from met5, which the block may not use for its own grid.
      - high
      - The top's met5 grid is pushed down into the block. Its straps are the supply pins and land on the SRAM rings and the block's met4 straps. Signals stay on met1 to met4.
-     - sign-off's grid, ir and routing checks passed on the routed A0 of run a0-route-7 after its fix round (static drop 0.047% on VDD, 0.043% on VSS) and after its patch round; the placed grid lands 236 via4 on each SRAM ring net
+     - sign-off's grid, ir and routing checks passed on the final A0 of run a0-make-7 (static drop 0.047% on VDD, 0.043% on VSS), and its grid and ir checks and every routing item on B0 of run b0-make-7; the placed grid lands 236 via4 on each SRAM ring net
    * - R7
      - At six lanes, five lanes need five blocks of one four-way set. Four are allocated, the fifth finds no victim because the other four are hit, and the group stalls for good.
      - medium
@@ -51,7 +51,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - ``lite_rst_n`` alone changes the view enables and mesh base registers at an arbitrary point of the ``clk`` cycle, on paths timed as synchronous. ``rst_n`` does the same to the interrupt status inputs.
      - medium
      - Flip-flops read by the other domain take their own domain's synchronized reset as a synchronous reset, and a register reset leaves every view disabled after the running tile. R14 completes the fix.
-     - bench runs test=reset_lite and test=reset_core; sign-off's crossings check passed on run a0-route-7 after its patch round
+     - bench runs test=reset_lite and test=reset_core; sign-off's crossings check passed on run a0-make-7
    * - R9
      - The south row of macros was 2,446 um long against a west half of 1,420 um. With both members of a pair at R0 each shared address ran about 723 um, and the west strip of under 14 um could hold no taps.
      - medium
@@ -71,7 +71,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - An SRAM's ``dout`` may drive only 27.6 fF, which a long wire to a distant capture register exceeds.
      - low
      - Capture registers are placed within about 120 um of the macro pins.
-     - capture registers held within 120 um of the pins by global placement; sign-off's electrical check on run a0-route-7 after its patch round found no pin over the capacitance limit, and none of its 15 pins over the slew limit is on an SRAM output net
+     - capture registers held within 120 um of the pins by global placement; sign-off's electrical check on run a0-make-7 found no pin over the capacitance or the slew limit at any corner
    * - R13
      - One view magnifies source pixels (0, 0) to (79, 44) onto its whole output. Its 60 blocks all stay cached, so in the next frame every lookup hits, no refill is requested and the resampler shows the old frame again.
      - high
@@ -81,7 +81,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - ``lite_rst_n`` falls just before a ``lite_clk`` edge. A synchronizer with asynchronous clear changes its output inside the setup window of the view-enable flip-flops, so the core can read a partly cleared or metastable setting. ``rst_n`` has the same fault toward the register domain.
      - medium
      - Each reset passes through two flip-flops without asynchronous clear, so assertion is clocked as well as release, and every flip-flop uses the result as a synchronous reset.
-     - bench runs test=reset_lite and test=reset_core; sign-off's slack and crossings checks passed on run a0-route-7 after its patch round
+     - bench runs test=reset_lite and test=reset_core; sign-off's crossings check passed on run a0-make-7, and its slack check passed every item but setup at ss, whose 140 misses all start at the tag unit's snapshot chain and row sources, none at a reset synchronizer
    * - R15
      - View 5 is disabled while the source keeps sending its descriptors until its queue is full. Holding ``desc_ready`` low then blocks all eight views, and dropping the descriptor silently misleads the source.
      - high

@@ -187,6 +187,6 @@ Timing models                 Arcs of the coordinate bus and of the AXI4 read ma
 Status
 ------
 
-The views are built by ``make handoff`` and are not committed. They were last built from the final databases of A0 run a0-route-7 after its fix round and of B0 run b0-route-7. The RTL has since taken three changes, for the mesh rows of a frame start, mesh bursts after ``lite_rst_n`` and ``ECC_INJECT`` (Specification, section Changes after the freeze), so views of the current RTL come from the next final databases. Neither revision is signed off, and the open items stand in signoff/pending.
+The views are built by ``make handoff`` and are not committed. They were last built from the final databases of A0 run a0-make-7 and of B0 run b0-make-7, both of the current RTL (33bf43e). Neither revision is signed off: sign-off of both fails on setup at ss (-0.189 ns on 140 endpoints inside the block, 139 of them clock-gate enables of the tag unit and other units), and the open items stand in signoff/pending. Port-register skew, port budgets and every other timing item pass.
 
-In B0 every clock wire is identical to A0's. The clock arrival at the coordinate registers still moves, because B0's coordinate nets run beside the clock leaves of those registers and add 1 to 4 fF of coupling to them, so ``make compare-clocks`` fails on b0-route-7.
+In B0 every clock wire is identical to A0's. The clock arrival at some registers still moves: ``make compare-clocks`` fails on b0-make-7, with 439 of 7,755 clock pins more than 10 ps later than in A0 at ss (worst +35.6 ps) and none at ff. In b0-route-7 the cause was B0's coordinate nets running beside the clock leaves of coordinate registers, with 1 to 4 fF of coupling to them; for b0-make-7 the coupling was not analysed.

@@ -237,7 +237,7 @@ The block is flat, so its timing is flat: every path is timed in one netlist fro
 
 A gate's lead is a cost to its own enable, which must arrive a lead earlier than a flip-flop's data would. On the routed database of run a0-route-7, after its ECO round, 264 of the 275 endpoints that missed setup were gate enables behind the tag unit's row-select logic. After the ECO round, the fix round (flow/eco_fix.tcl) therefore puts a delay cell (sky130_fd_sc_hd__clkbuf_2 or clkdlybuf4s15, 18, 25 or 50) in front of such a gate's clock pin where the gate's own flip-flops can take the later clock (useful skew): every path out of them keeps 0.15 ns of setup slack, every path into them and into the enable keeps 0.15 ns of hold slack at ss with scan free, no register on a port path is among them, and none moves past 1.2 ns after its clock's mean, against sign-off's 1.5 ns in the ``shift`` mode. Hold at ff is repaired after it. The record of run a0-route-7 gives the gates delayed and the result. In run a0-make-2 the same useful skew delayed 455 gates without moving the worst setup, and the extra clock wiring left the round's routing in the tag unit's east part at 450 violations, so the fix round no longer applies it (eco_fix_skew_passes 0 in flow/eco_fix.tcl), and the gate enables are left to timing repair and to the patch round.
 
-The gates whose own flip-flops have no such room take the time on the enable's side instead. The patch round (flow/eco_patch.tcl), after the fix round, traces each gate enable that misses setup by less than 0.05 ns back through buffers to the first logic cell, and gives the enables that meet there a chain of their own: a sky130_fd_sc_hd__buf_16 beside that cell and one at the enables' centre, one every 900 um on the line between. The stall term of the tag unit reached its gates through five or six buf_16 in series, each with its own load group, where two suffice for the distance. Where the enables that meet spread over more than 150 um (width and height of their box together), they are split at the median of the longer side until each group spans 150 um or less, and the last buffer of the chain is replaced by one buf_16 at the centre of each group, fed from the chain's last net, so that the depth of the chain stays the same (after a0-route-7's patch round one end buffer drove 19 enables over about 300 um, at 0.974 ns of slew). The same round gives each register that lies more than 100 um from its far buffer a sky130_fd_sc_hd__clkbuf_4 beside it, fed from the far buffer's own input, so that its clock pin sees a short wire.
+The gates whose own flip-flops have no such room take the time on the enable's side instead, where the fix round's timing repair has not already built a tree for them. The patch round (flow/eco_patch.tcl), after the fix round, traces each gate enable that misses setup by less than 0.05 ns back through buffers to the first logic cell. Where the enables that meet there lie within 150 um of each other (width and height of their box together), they get a chain of their own: a sky130_fd_sc_hd__buf_16 beside that cell and one at the enables' centre, one every 900 um on the line between. In run a0-route-7 the stall term of the tag unit reached its 15 gates through five or six buf_16 in series, each with its own load group, where two suffice for the distance. Enables spread wider keep the fix round's tree: in run a0-make-7 the same term fed 136 enables in 33 groups over the tag unit, and a uniform chain or tree to them read worse than the repaired tree on the round's estimate (worst enable -0.882 ns with a chain to an end buffer in each group, -0.237 ns with a tree of three levels, against -0.189 ns), since the repaired tree gives the short branches to the critical gates. The same round gives each register that lies more than 100 um from its far buffer a sky130_fd_sc_hd__clkbuf_4 beside it, fed from the far buffer's own input, so that its clock pin sees a short wire; a register with less than 0.05 ns of setup slack at its data pins keeps its far buffer, since the new buffer brings its clock about 0.1 ns earlier.
 
 Clock nets over 0.70 ns of slew at ss, against sign-off's 0.75 ns, are mended in the ECO and fix rounds (flow/eco_lib.tcl, procedures split_upper_nets and route_on_upper_layers). After a0-route-7's patch round, sign-off read 10 of its 15 slew misses on two such nets, which the router had laid largely on met1 and met2, at about 0.89 ohm/um against about 0.16 on met3 and met4: ``clk_port_clock``, from the ``clk`` port's clkbuf_16 to both root buffers (0.841 ns), and ``clknet_5_10__leaf_clk_regs`` (0.787 ns). At the end of the round's ss session, a listed net whose loads lie in groups more than 500 um apart (width and height of a group's box together) keeps the group nearest its driver, and each other group gets a copy of the driver beside it, on the same input; the port's clkbuf_16 so gets one copy for each root buffer, since the two lie 943 um apart and one driver could not take both wires (0.707 ns at its own output with the wire on met3 and met4). The round's hold session, after its first detailed route and ahead of its antenna rounds, puts a diode beside each sink of these nets and routes them again with the router's layers narrowed to met3 and met4 for that route alone. The router's clock layer range did not keep them off met1. The fix round reads the new wires in its extraction and repairs setup at ss and hold at ff on them; the patch round, which repairs no hold at ff, leaves clock nets as they are. On a0-make-1's detailed-route database the six nets so made read at most 0.515 ns at ss, and the roots arrived 0.15 to 0.21 ns earlier at ss and 70 to 95 ps earlier at ff, which took as much hold from the paths from ``clk`` to ``lite_clk`` (worst -0.057 ns at ff before any hold repair). The trials are recorded as a0-trunk-1 to a0-trunk-3.
 

@@ -80,22 +80,43 @@ The round as committed in 664b14d leaves enables in more than one group on their
 
 Its estimate after the global route read setup -0.248 ns (TNS -9.256) and hold +0.096 ns at ss. Detailed routing reached 0 violations at iteration 15, and the antenna session (304 s) placed 1 diode and routed again to 0 violations, with 0 antenna violations. flow/final.tcl (92 s) and flow/stream.sh (12 s) wrote the final database and GDS at 15:45 UTC, and ``make final`` ended.
 
-Sign-off of the final database
-------------------------------
+Sign-off of the first final database
+------------------------------------
 
-``signoff run signoff/malekula_dce.toml -j 7 --record --out build/signoff/a0-make-7`` on the final database of ``make final`` (15:47 to 16:20 UTC), which also wrote runs/signoff.csv. Excerpt: runs/a0_make_7/signoff.txt. SIGNOFF FAIL, 26 passed; failed: slack, clocks, electrical.
+``signoff run signoff/malekula_dce.toml -j 7 --record --out build/signoff/a0-make-7`` on the final database of ``make final`` (15:47 to 16:20 UTC). Excerpt: runs/a0_make_7/signoff_first.txt. SIGNOFF FAIL, 26 passed; failed: slack, clocks, electrical.
 
 - slack: setup at ss -0.249 ns (TNS -9.122) on 130 of 19,535 endpoints. 129 are clock-gate enables: 108 of the tag unit's lane-stage gate clones on the stall term's tree, the rest of interpolator lanes, tag flags and the coordinate output's skid stage. The one data pin, the worst, is ``u_coord_out/coord_valid``, reached from ``u_tags/chain_out[31]`` over seven repeaters (``wire27891`` to ``wire27899``, 2.65 ns) across the die. Hold passed at every corner: +0.096 ns at ss, +0.012 ns at tt, +0.046 ns at ff.
 - clocks: port skew at ss, 13 of 391 port registers more than 0.5 ns from the clock's mean (worst ``u_miss_link/miss_valid`` 0.557 ns early); tt and ff pass. Clock slew at tt passed (0 of 7,739 pins over, worst 137.2 ps).
 - electrical: every slew, capacitance and fanout item passed; the check failed only on the pending row for slew at ss, under which nothing fails any more, and which is removed.
 - routing, LVS, DRC, antenna, equiv (7,739 of 7,739 registers, 468 of 468 SRAM inputs), rtl, structure, crossings, gatesim (24 of 24), bench (16 of 16), coverage (100% and 100%), mutants (29 of 30 and 17 of 20), ir (0.047% VDD, 0.043% VSS), power (128.66 mW), size (70,023 cells by sign-off's count) and the rest passed.
 
+Port registers and the second patch round
+-----------------------------------------
+
+The port registers' gaps were read again in a scratch session on the first final database with the flow's ss extraction: with each register's arrival taken midway between its early and late arrival, as sign-off and the clock's mean take it, 13 of 492 lay more than 0.5 ns from the mean, worst ``u_miss_link/miss_valid`` at -0.557 ns, as sign-off found. The patch round had balanced them on the late arrival alone, which reads about 0.19 ns later at ss (``miss_valid``: 3.610 ns early, 3.990 ns late, mean 4.357 ns), since the SDC's derates part the two. flow/eco_ports.tcl now takes the midway arrival (commit 912a538), and ``make final`` ran the patch round again from its extraction (16:52 UTC), with every other edit as before:
+
+- port registers: 0 clock drivers moved up and 36 delayed, then 20 delayed; on the session's own estimate, in which the new clock nets had no wires, 61 of 492 stayed more than 0.4 ns from the mean (worst -0.585 ns)
+- ``u_coord_out/coord_valid``'s far buffer is among the delayed drivers, so the estimate after the global route read setup -0.189 ns (TNS -9.404) against -0.248 ns at the start; hold +0.096 ns at ss
+- 79 new cells placed; detailed routing to 0 violations at iteration 15; the antenna session placed 1 diode, routed again to 0 violations and ended with 0 antenna violations (patch session 557 s, antenna session 306 s, final 113 s, GDS 13 s)
+
+On the second final database, the same scratch session read every one of the 492 port registers within 0.37 ns of the mean (from -0.364 to +0.319 ns). The first final database and its B0 were kept in a cache folder beside the build folder until this was read.
+
+Sign-off of the final database
+------------------------------
+
+``signoff run signoff/malekula_dce.toml -j 7 --record --out build/signoff/a0-make-7b`` on the second final database (17:12 to 17:44 UTC), which wrote runs/signoff.csv. Excerpt: runs/a0_make_7/signoff.txt. SIGNOFF FAIL, 27 passed; failed: clocks (only its pending row for port skew, under which nothing fails any more, and which is removed); open: slack.
+
+- slack: setup at ss -0.189 ns (TNS -9.359) on 140 of 19,535 endpoints, all from the tag unit's snapshot chain (``u_tags/chain_out``, 110) and row sources (``u_tags/g_row``, 30). 139 are clock-gate enables: 108 of the tag unit's lane-stage gate clones on the stall term's tree (worst ``u_tags_g_lane_stage_1__u_gate_u_cell_clone_27``, -0.189 ns), the rest of interpolator lanes, tag flags and the coordinate output's skid stage. The one data pin is ``u_coord_out/coord_valid`` at -0.100 ns, 0.149 ns better than on the first final database, since its far buffer is now delayed with the port registers. Hold passed at every corner: +0.097 ns at ss, +0.000155 ns at tt, +0.046 ns at ff.
+- clocks: port skew passed at every corner (clk at ss: 0 of 391 over, worst 0.364 ns, ``u_mesh_fetch/mesh_wr_data[26]``); clock slew at tt passed (0 of 7,739 pins over, worst 137.2 ps).
+- electrical: every slew, capacitance and fanout item passed at every corner.
+- routing, LVS, DRC, antenna, equiv (7,739 of 7,739 registers, 468 of 468 SRAM inputs), rtl, structure, crossings, gatesim (24 of 24), bench (16 of 16), coverage (100% and 100%), mutants (29 of 30 and 17 of 20), ir (0.047% VDD, 0.043% VSS), power (128.81 mW), size (70,023 cells by sign-off's count; cell area 770,740 um2) and the rest passed.
+
 Own checks and hand-off
 -----------------------
 
-``make -k scan-flush scan-flush-bad reset-x reset-x-bad check-clocks check-clocks-bad check-outline check-outline-bad`` on the final database: every check passed and every bad case failed as it must. Scan flush passed on all eight chains (77 s). check-clocks: 2,016 clock gates, 0 more than 0.6 ns ahead of their registers at ss (worst 0.520 ns) and at ff (worst 0.159 ns). check-outline: die 2,909.970 x 1,939.980 um, utilization 52.60% as placed and 48.06% at the floorplan.
+``make -j3 -k scan-flush scan-flush-bad reset-x reset-x-bad check-clocks check-clocks-bad check-outline check-outline-bad`` on the second final database: every check passed and every bad case failed as it must. Scan flush passed on all eight chains (89 s). check-clocks: 2,016 clock gates, 0 more than 0.6 ns ahead of their registers at ss (worst 0.520 ns) and at ff (worst 0.159 ns). check-outline: die 2,909.970 x 1,939.980 um, utilization 52.61% as placed and 48.06% at the floorplan. The same checks had passed on the first final database.
 
-``make handoff-a0`` and ``make handoff-b0`` built the views of both revisions from these final databases (the three Liberty models each in a session of its own, so that the fast model gets the fast clock-to-output: ``coord_valid``'s first rise entry reads 5.546, 3.052 and 1.994 ns at ss, tt and ff), and ``make handoff-model-bad`` saw the models' guard stop on a SPEF without one net. The B0 ECO on this database is run b0-make-7 (runs/b0-make-7.rst).
+``make handoff-a0`` and ``make handoff-b0`` built the views of both revisions from the second final database and its B0 (the three Liberty models each in a session of its own, so that the fast model gets the fast clock-to-output), and ``make handoff-model-bad`` saw the models' guard stop on a SPEF without one net. The layout picture (runs/a0_make_7/layout.png) is ``make picture`` of the second final database. The B0 ECO is run b0-make-7 (runs/b0-make-7.rst).
 
 ========================================= ===================== =====================
 Stage (ss, func)                           a0-make-7             a0-make-1 (RTL af8651a)

@@ -39,6 +39,7 @@ a0-make-7  33bf43e 51197b7  ECO session 1 +0.031  0         +0.050   15       no
 a0-make-7  33bf43e 6c75c6b  ECO round     -0.664  -46.77    -0.008   15       0       770,015
 a0-make-7  33bf43e d80e10f  fix round     -0.248  -9.543    +0.001   8        0       770,190
 a0-make-7  33bf43e 664b14d  sign-off      -0.249  -9.122    +0.012   1        0       770,550
+a0-make-7  33bf43e 912a538  sign-off      -0.189  -9.359    +0.000   1        0       770,740
 ========== ======= ======== ============= ======= ========= ======== ======== ======= =========
 
-a0-cts-1 was run by hand on a copy of the a0-place-3 database. a0-route-2 and a0-route-4 were stopped in detailed routing, a0-route-3 at its global-route overflow, for which the slack is that after the tree. The RTL of a0-cts-1 to a0-route-2 is that of the freeze (01be9e9), committed again at 73fd01c with no change to rtl/. a0-route-6 was judged by sign-off on its database before the ECO stage, whose own routing had not finished; its hold is that of ff, the worst corner. B0 was tried once on that database (b0-dev-1); b0-budgets-1 records the early runs that show B0's own port budgets do not bind in sign-off. a0-route-7 has four rows, each from sign-off on its own database: its detailed-route database before the ECO round (timing checks only), the final database after the ECO round, after the fix round (flow/eco_fix.tcl) and after the patch round (flow/eco_patch.tcl), each in full; hold is that of the worst corner. Its flow is 5ea05c7 to detailed routing, c2be05d for the ECO round, 2667547 for the fix round and 3d43243 for the patch round, whose row comes from sign-off in full on the patch round's final database (the run's output was read before the machine was replaced; no excerpt is kept). B0 was made from the fix round's final database in b0-route-7 and from the patch round's in b0-route-8. a0-make-1 is A0 rebuilt by make from an empty build folder on a new machine, timed by the ECO round's own extraction after its first session, as far as it ran in one session; every figure it reached equals a0-route-7's. a0-trunk-1 to a0-trunk-3, recorded together, are trials on a0-make-1's detailed-route database of the mending of clock nets over the slew limit that the ECO and fix rounds now make; their figures are not A0's and have no row. a0-patch-proxy-1 ran the patch round on the same database as a test of its code, and has no row either. a0-make-2 is ``make final`` on a0-make-1's build folder with the ECO round's mending of clock nets; its first try stopped in the ECO hold session's first antenna round (DRT-0352). Its third try ran the ECO round to the end and stopped in the fix round's setup repair (GRT-0703); its seventh try ran the fix round to the end. Its two rows are timed by the flow's own extraction at ss on the routed result of each round (the fix round's and the patch round's extraction sessions), so their hold is that of ss, not the worst corner; DRC is the detailed router's own count at the end of the round, and overflow and area were not read. The fix round's result did not route clean and was not judged by sign-off. An eighth try without the fix round's useful skew was cut by the session's end in the fix round's routing (runs/a0-make-2.rst). a0-make-3 is ``make eco_fix`` on the same build folder with the fix round's routing in cycles and then with its global route run without layer adjustments and the nets near its congestion routed again; its row gives the ss session's estimates at ss (slack, TNS and hold as placed), the congested gcells of that global route, and the router's count when the run was stopped by hand in its third attempt; the round did not end (runs/a0-make-3.rst). a0-make-4 is the same command without the rip-up near the congestion and with routing in capped cycles; its row gives the same estimates, the congested gcells of its global route without adjustments, and the router's count at the end of its second cycle, after which the run was stopped by hand; the round did not end (runs/a0-make-4.rst). a0-make-5 is the same command with a cycle's rip-up cut to the nets with the fewest pins of each violation, a nor2_1 moved out of a boxed-in pin row, and cycles that stop without progress; its fix round ended, and its row comes from sign-off in full on a final database made from the fix round's result by flow/final.tcl and flow/stream.sh with FINAL_STAGE=eco_fix in a scratch folder (tmp/fixfinal2), the patch round having been stopped; its DRC is sign-off's count of shorts (with 7 open nets besides), the overflow is the congested gcells of the round's global route, and hold is that of ff, the worst corner (runs/a0-make-5.rst). a0-make-6 is the same command with detoured nets given a spine within their pins' box as guides, the nets of cells resized in place taking new wires, and no cycles in the fix round; its first try, with the whole box as guides, was stopped in its first cycle. Its row comes from sign-off in full on a final database made from the second try's fix round in the same way (tmp/fixfinal3), with the same meaning of each column; its DRC is sign-off's count of shorts, with no open net (runs/a0-make-6.rst). a0-make-7 is ``make final`` from an empty build folder on the RTL with the three changes for the mesh rows of a frame start, mesh bursts after ``lite_rst_n`` and ``ECC_INJECT``; its first try stopped with GRT-0116 in the global route stage's last incremental route. Its first row is the second try, whose full route after that incremental route left no overflow but detoured nets of the critical paths; its second row is the third try, which keeps the incremental route's guides and its 15 congested gcells for detailed routing. Both rows give the stage's own figures at ss on global-route parasitics. Its pre-ECO row is the ECO round's extraction session on the routed database, with the detailed router's own count as DRC, and its ECO session 1 row the repair session's estimate after its repair, as in a0-make-1's row. Its ECO round row comes from sign-off in full on a final database made from the ECO round's result by flow/final.tcl and flow/stream.sh with FINAL_STAGE=eco in a scratch folder, as for a0-make-5 and a0-make-6; hold is that of ff, the worst corner, and DRC is sign-off's. Its fix round row comes from sign-off in full on a final database made from the fix round's result in the same way (FINAL_STAGE=eco_fix); overflow is the congested gcells of the round's global route. Its sign-off row is sign-off in full on the final database of ``make final`` after the patch round (flow of 664b14d for the patch round), the A0 of the current RTL; overflow is the congested gcells of the patch round's global route. In both, hold is that of ff, the worst corner, and DRC is sign-off's (runs/a0-make-7.rst).
+a0-cts-1 was run by hand on a copy of the a0-place-3 database. a0-route-2 and a0-route-4 were stopped in detailed routing, a0-route-3 at its global-route overflow, for which the slack is that after the tree. The RTL of a0-cts-1 to a0-route-2 is that of the freeze (01be9e9), committed again at 73fd01c with no change to rtl/. a0-route-6 was judged by sign-off on its database before the ECO stage, whose own routing had not finished; its hold is that of ff, the worst corner. B0 was tried once on that database (b0-dev-1); b0-budgets-1 records the early runs that show B0's own port budgets do not bind in sign-off. a0-route-7 has four rows, each from sign-off on its own database: its detailed-route database before the ECO round (timing checks only), the final database after the ECO round, after the fix round (flow/eco_fix.tcl) and after the patch round (flow/eco_patch.tcl), each in full; hold is that of the worst corner. Its flow is 5ea05c7 to detailed routing, c2be05d for the ECO round, 2667547 for the fix round and 3d43243 for the patch round, whose row comes from sign-off in full on the patch round's final database (the run's output was read before the machine was replaced; no excerpt is kept). B0 was made from the fix round's final database in b0-route-7 and from the patch round's in b0-route-8. a0-make-1 is A0 rebuilt by make from an empty build folder on a new machine, timed by the ECO round's own extraction after its first session, as far as it ran in one session; every figure it reached equals a0-route-7's. a0-trunk-1 to a0-trunk-3, recorded together, are trials on a0-make-1's detailed-route database of the mending of clock nets over the slew limit that the ECO and fix rounds now make; their figures are not A0's and have no row. a0-patch-proxy-1 ran the patch round on the same database as a test of its code, and has no row either. a0-make-2 is ``make final`` on a0-make-1's build folder with the ECO round's mending of clock nets; its first try stopped in the ECO hold session's first antenna round (DRT-0352). Its third try ran the ECO round to the end and stopped in the fix round's setup repair (GRT-0703); its seventh try ran the fix round to the end. Its two rows are timed by the flow's own extraction at ss on the routed result of each round (the fix round's and the patch round's extraction sessions), so their hold is that of ss, not the worst corner; DRC is the detailed router's own count at the end of the round, and overflow and area were not read. The fix round's result did not route clean and was not judged by sign-off. An eighth try without the fix round's useful skew was cut by the session's end in the fix round's routing (runs/a0-make-2.rst). a0-make-3 is ``make eco_fix`` on the same build folder with the fix round's routing in cycles and then with its global route run without layer adjustments and the nets near its congestion routed again; its row gives the ss session's estimates at ss (slack, TNS and hold as placed), the congested gcells of that global route, and the router's count when the run was stopped by hand in its third attempt; the round did not end (runs/a0-make-3.rst). a0-make-4 is the same command without the rip-up near the congestion and with routing in capped cycles; its row gives the same estimates, the congested gcells of its global route without adjustments, and the router's count at the end of its second cycle, after which the run was stopped by hand; the round did not end (runs/a0-make-4.rst). a0-make-5 is the same command with a cycle's rip-up cut to the nets with the fewest pins of each violation, a nor2_1 moved out of a boxed-in pin row, and cycles that stop without progress; its fix round ended, and its row comes from sign-off in full on a final database made from the fix round's result by flow/final.tcl and flow/stream.sh with FINAL_STAGE=eco_fix in a scratch folder (tmp/fixfinal2), the patch round having been stopped; its DRC is sign-off's count of shorts (with 7 open nets besides), the overflow is the congested gcells of the round's global route, and hold is that of ff, the worst corner (runs/a0-make-5.rst). a0-make-6 is the same command with detoured nets given a spine within their pins' box as guides, the nets of cells resized in place taking new wires, and no cycles in the fix round; its first try, with the whole box as guides, was stopped in its first cycle. Its row comes from sign-off in full on a final database made from the second try's fix round in the same way (tmp/fixfinal3), with the same meaning of each column; its DRC is sign-off's count of shorts, with no open net (runs/a0-make-6.rst). a0-make-7 is ``make final`` from an empty build folder on the RTL with the three changes for the mesh rows of a frame start, mesh bursts after ``lite_rst_n`` and ``ECC_INJECT``; its first try stopped with GRT-0116 in the global route stage's last incremental route. Its first row is the second try, whose full route after that incremental route left no overflow but detoured nets of the critical paths; its second row is the third try, which keeps the incremental route's guides and its 15 congested gcells for detailed routing. Both rows give the stage's own figures at ss on global-route parasitics. Its pre-ECO row is the ECO round's extraction session on the routed database, with the detailed router's own count as DRC, and its ECO session 1 row the repair session's estimate after its repair, as in a0-make-1's row. Its ECO round row comes from sign-off in full on a final database made from the ECO round's result by flow/final.tcl and flow/stream.sh with FINAL_STAGE=eco in a scratch folder, as for a0-make-5 and a0-make-6; hold is that of ff, the worst corner, and DRC is sign-off's. Its fix round row comes from sign-off in full on a final database made from the fix round's result in the same way (FINAL_STAGE=eco_fix); overflow is the congested gcells of the round's global route. Its two sign-off rows are sign-off in full on the final databases of ``make final`` after the patch round, the first with the patch round of 664b14d and the second with that of 912a538, which balances port registers on their arrival midway between early and late; the second is the A0 of the current RTL (hold +0.000155 ns at tt). Overflow is the congested gcells of the patch round's global route. In both, hold is that of ff, the worst corner, and DRC is sign-off's (runs/a0-make-7.rst).
