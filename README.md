@@ -71,6 +71,8 @@ Open items, one row each in signoff/pending:
 - b0_port_budgets (tool): sign-off binds the locked A0 port entries ahead of B0's own, so make check-b0-budgets holds B0's budgets.
 - b0_clock_arrival: B0 moves 439 of 7,755 clock pins by more than 10 ps at ss (worst +35.6 ps); ff is within 10 ps.
 
+Weaknesses found and not mended: the ECO round keeps its own copy of the port-register procedures (flow/eco.tcl), which still takes a register's late arrival where flow/eco_ports.tcl now takes the midway one; the patch round balances the port registers again after it, and the copy goes when that round is next re-keyed anyway. Hold at tt has +0.0002 ns left (u_regs/inject_flip[57] to u_context/ctx_state_wr_data[57]). The global route leaves detours on some of the tag unit's nets. A comment in flow/global_route.tcl says that a full route sent about 1,000 nets round the tag unit, where runs/a0-make-7.rst counts about as many detoured nets after the incremental route and puts the cost on detoured nets of the critical paths; changing the comment would re-key global and detailed routing.
+
 `make function` on the current RTL and bench (commit 4b8bdea) passes bench, coverage (100% of lines and branches) and mutants (29 of 30 and 17 of 20 caught). Four mutants of the draw survive, none of which can be seen at the ports in a short test: the owner reset of lines that are always written before they are read, a 33rd chain shift that moves zeros into an all-zero chain, bit 28 of a wrapping event counter, and a swap request for the view already loaded, which the interpolator never raises. The scheduler's quiet-cycle counter, which survived before, is caught by the take-delay case of the edf run. The bench's cases of a lite_rst_n at a burst start and of ECC_INJECT on the view state hit a window of a few cycles, swept over a range of delays, and depend on the fetch and save timing of the current RTL.
 
 Finding R18 of the design review is fixed in the RTL for a burst outstanding at the disable (bench run test=restart). The interface rule that a view enabled again starts with tile (0, 0) stays, since a tile (0, 0) discarded behind another tile still loses its restart.
